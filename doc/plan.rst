@@ -1,0 +1,190 @@
+Olivine-TTR plan
+================
+
+Olivine-TTR is the Level-1 tower processor of a tile-calorimeter trigger
+receiver. It takes one readout drawer of eight towers per enabled cycle from
+the link, calibrates each of the 48 photomultiplier readings, corrects their
+time for walk, combines the two sides of each of the 24 cells, and sends one
+20-bit result per tower to the trigger serializers. Eight identical tiles each
+process one tower of the drawer. The top holds the link feeder, the table store
+with its four SRAMs, the packet decoder and the output merge. The detector uses
+eight of these chips for its 24 drawers.
+
+What the ports do is specified in the interface page. This page explains how
+the block is built and where its main sizes and margins come from.
+
+Clock and throughput
+--------------------
+
+There is one clock, ``clk``. The bunch-crossing rate is 40.08 MHz and the
+block runs at 28 times that, so the period is the smaller of 1/1.122 GHz
+(0.8913 ns) and 1/(28 x 40.08 MHz) (0.8911 ns). We time at 0.891 ns. The
+crossing sequencer enables 24 of the 28 cycles in every crossing, one drawer
+per enabled cycle, so the block returns 24 x 8 = 192 towers per crossing.
+
+Scan shift runs at 100 MHz (10 ns) in the ``shift`` mode. There is no other
+clock and no clock-domain crossing.
+
+The enable
+~~~~~~~~~~
+
+``link_enable`` is registered once at the top (``enable_q``). An enabled port
+cycle loads the link register at its end, and every later stage, the SRAM
+access and every tile register one cycle later, when ``enable_q`` is high. A
+disabled cycle therefore moves nothing at either time. The enable register is
+cloned in the RTL, one copy for each tile row and one for the spine, each
+placed next to its loads. All copies take the same port, so the logic is still
+registered once, and none of these paths has a multicycle or false-path
+exception.
+
+Clock gating uses the kit's integrated clock gate behind ``ttr_clock_gate``,
+with the enable on its enable pin and ``scan_en`` on its test enable. The
+enable net therefore ends on a few hundred clock-gate enables rather than on
+every flop.
+
+Reset
+~~~~~
+
+``rst_n`` is registered once and cloned like the enable. It drives control
+state only: valid and ready bits, the drawer count, the packet decoder, the
+written-row mask, the bank select and the output register. Datapath registers
+have no reset, and the tile has no reset port. Reset wins over the enable,
+because the gates in front of reset registers open on enable or reset. The
+minimum reset is one cycle of ``rst_n`` low.
+
+Pipeline
+--------
+
+Every stage advances once per enabled cycle. The latency is 12 stages against
+the limit of 16.
+
+===== ====== ==============================================================
+Stage Level  Work
+===== ====== ==============================================================
+1     top    link register, enable, gap and reset registers; drawer count
+             and bank form the table address
+2     top    SRAM read of all four tables, or a packet write; tower data
+             held in the tile
+3     top    SRAM data and the active breakpoints registered once per tile
+             row; tower data held in the tile
+4     tile   input registers
+5     tile   gain partial products reduced; walk breakpoint compares
+6     tile   gain final add, round half up, saturate; segment select
+7     tile   walk slope times amplitude offset
+8     tile   walk correction and cell offset applied, time clamped
+9     tile   per cell, two-side time average, energy sum and window
+             compare in one stage
+10    tile   tower energy over the hit cells, start layer
+11    tile   classification, tile output register
+12    top    output merge drives ``trig_data``
+===== ====== ==============================================================
+
+Each broadcast field reaches the tile one stage before the stage that uses it,
+from a register copy at the top, so tiles carry only their own tower's offsets.
+The walk row is sent from a stage-4 copy and the drawer word from a stage-7
+copy. Without this, fields registered at stage 4 but used at stages 6 to 11
+would need about 890 carry flops in each tile.
+
+Table store
+-----------
+
+Four ``fakeram7_64x256`` macros (64 words of 256 bits) sit behind
+``ttr_sram``. Address bit 5 is the bank and bits 4 to 0 the drawer, so each
+table holds two copies of 24 drawers.
+
+=============== ============================================================
+Instance        Contents
+=============== ============================================================
+``u_gain_a``    gains of towers 0 to 3
+``u_gain_b``    gains of towers 4 to 7
+``u_cal``       cell time offsets and the drawer word
+``u_walk``      walk curve, ``WALK_SEGMENTS`` segments
+=============== ============================================================
+
+The walk breakpoints are common to all drawers and live in two register copies
+at the top. A drawer's table row is read once and may wait several disabled
+cycles before stage 3 takes it, so the macro must hold ``rd_out`` while
+``ce_in`` is low. The kit has no model for this macro, and we use our own,
+which holds ``rd_out`` then and during a write.
+
+Packets write only the shadow bank and data words read only the active one, in
+word order at the same stage, so a packet write and a data read never meet on
+one SRAM in one cycle.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle whose core is sized so that its cells after scan
+replacement, with taps, fill 62% of it. It routes and supplies on M1 to M6,
+with its power pins on its M6 straps. All its pins lie on the east edge, which
+faces the spine, on M4 and M6, grouped by interface, with the enable and clock
+pins at mid-height. The tile has 735 signal pins with ``WALK_SEGMENTS`` at 16:
+120 tower, 60 gain, 24 offset, 64 drawer, 256 walk, 180 breakpoint and 20
+result bits, the clock, the enable and nine scan pins.
+
+Top
+~~~
+
+The tiles stand in two columns of four on either side of a central spine. The
+west column holds tiles 0 to 3 and the east column tiles 4 to 7, south to north,
+with 5 um channels between tiles. East tiles are mirrored about the vertical
+axis so that every pin edge faces the spine.
+
+The spine holds the four SRAMs in one stack at mid-height. ``u_gain_a`` and
+``u_cal`` face west, and ``u_gain_b`` and ``u_walk`` are mirrored to face east.
+Each has a logic strip on its pin side for the stage-3 registers and the hold
+buffers on its inputs. The stack is 4 x 46.8 = 187.2 um tall, and over it only
+M5 and M7 run north, so each broadcast bit crosses the stack once (one stage-3
+copy per tile row) and the tower data for rows 2 and 3 runs on M7 over the
+tiles.
+
+A 14 um feeder strip along the south edge holds the link register under the
+``link_data`` pins, which spread over the whole width. ``link_enable``,
+``link_gap`` and ``rst_n`` enter at the west end of the feeder strip, next to
+the link register's clock gates. The merge registers sit under the
+``trig_data`` pins at the spine's north end. ``clk`` enters at the west end of
+the channel between tile rows 1 and 2, which leads straight to the spine's
+centre where the clock trunk starts. The top routes signals up to M7, and M8
+and M9 carry power only.
+
+Timing budgets
+--------------
+
+Tile ports are budgeted against the mean clock arrival. The top's share of
+the 0.891 ns period is listed, and the tile gets the rest.
+
+================= ============ =============================
+Tile port         Top's share  SDC delay at the tile (ps)
+================= ============ =============================
+data inputs       60%          input 534.6
+``pipe_enable``   40%          input 356.4
+``result_data``   70%          output 623.7
+scan ports        30%          267.3 in ``func``, 3000 in ``shift``
+================= ============ =============================
+
+The enable's worst path runs from its clone at the spine's centre through the
+tile's enable tree to the farthest clock gate, and we expect it to need about
+450 ps. Each broadcast bit fans out from one stage-3 register per tile row to
+the two tiles of that row, about 250 ps. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps, with 5% derates on cells and nets, early and late.
+
+Power
+-----
+
+Each rail may drop 3% in all. The tile is held to 0.5% and the top to 2.5%,
+since a tile's own drop adds to the top's and the tiles carry the highest
+power density. The top counts 4 mW for each SRAM. It is fed at bump pads on
+M9, 16 um wide on a 50 um grid for each rail, VDD and VSS offset by 25 um.
+
+Test
+----
+
+Full scan uses SDFHx1, which has only an inverted output, so each cell inverts
+and a chain inverts when its length is odd. Each tile has four chains and the
+top's own flops form eight more. Every chain ends at a port of its own level,
+and the top takes each tile chain straight to its own port pair. Each chain
+output is ANDed with ``scan_en``, so ``scan_out`` reads 0 in functional mode
+in both the RTL and the netlist.

@@ -1,0 +1,3 @@
+# laypnr settings, sourced by every layout step after its constraints
+
+set_effort normal

@@ -1,0 +1,66 @@
+# Olivine-TTR build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules --no-builtin-variables
+
+BUILD := build
+THREADS ?= 6
+WALK_SEGMENTS ?= 16
+
+.PHONY: help
+help:
+	@echo "make tile           tile from RTL to the placed, scan-stitched database"
+	@echo "make tile-views     abstract LEF and SS, TT, FF timing models of the placed tile"
+	@echo "make tile-check     placed tile against its floorplan and scan targets"
+	@echo "make ci-tile        CI part of the tile: flow to scan stitching, checks, equivalence"
+	@echo "make tile-sizes     tile cell counts for several WALK_SEGMENTS values"
+	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
+
+# PDK
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Liberty by corner (SS, TT, FF), LVT first
+VT_FAMILIES = LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_FAMILIES),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS_SS = $(strip $(call corner_libs,SS))
+LIBS_TT = $(strip $(call corner_libs,TT))
+LIBS_FF = $(strip $(call corner_libs,FF))
+
+# Cells kept out of synthesis and repair
+# Registers take LVT DFFHQNx1 alone, which scan replacement swaps for SDFHx1.
+# The kit's full and half adders are too slow for the clock, the fractional
+# drives crowd the routing, and the clock gates stay ICGx1 as instantiated.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* FAx1* HA* \
+  SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL* \
+  DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE_CELLS THREADS
+
+# Content stamps
+# A stage runs again when the content of its inputs or its settings change, not
+# their dates. The stamp is rewritten only when the hash differs, and make
+# reads its date again after the rule, so an unchanged stamp stops the chain.
+# $(call content_stamp,SETTINGS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include flow/tile.mk
+include flow/top.mk

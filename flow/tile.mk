@@ -1,0 +1,113 @@
+# ttr_tile: synthesis to the placed, scan-stitched database, views and checks
+
+TILE_DIR = $(BUILD)/ttr_tile
+TILE_RTL = $(addprefix rtl/,ttr_tile.v ttr_gain_multiply.v ttr_walk_select.v ttr_walk_correct.v \
+  ttr_cell_combine.v ttr_tower_profile.v ttr_clock_gate.v)
+TILE_CONSTRAINTS = $(wildcard constraints/ttr_tile_*.sdc)
+TILE_SETUP = flow/tile_settings.tcl flow/tile_setup.tcl $(FLOW_HOOKS)
+TILE_STAMP = $(TOOL_VERSIONS) $(PLATFORM_DIR) $(LIBS_SS) $(DONT_USE_CELLS)
+export TILE_DIR
+
+.PHONY: tile tile-views tile-check ci-tile tile-sizes
+
+tile: $(TILE_DIR)/7_placed.odb
+
+# Synthesis
+$(TILE_DIR)/1_synth.v: export SYNTH_TOP = ttr_tile
+$(TILE_DIR)/1_synth.v: export SYNTH_RTL = $(TILE_RTL)
+$(TILE_DIR)/1_synth.v: export SYNTH_PARAMETERS = WALK_SEGMENTS=$(WALK_SEGMENTS)
+$(TILE_DIR)/1_synth.v: export SYNTH_SDC = constraints/ttr_tile_func.sdc
+$(TILE_DIR)/1_synth.v: export SYNTH_NETLIST = $(TILE_DIR)/1_synth.v
+$(TILE_DIR)/1_synth.v: export SYNTH_STAGES = $(TILE_DIR)/synth_stages
+$(TILE_DIR)/1_synth.v: export SYNTH_REPORTS = $(TILE_DIR)/reports
+$(TILE_DIR)/1_synth.v: $(TILE_DIR)/stamps/1_synth
+	@mkdir -p $(TILE_DIR)/logs
+	rm -rf $(SYNTH_STAGES)
+	$(call synthesize,$(TILE_DIR)/logs/1_synth.log)
+	cat $(TILE_DIR)/reports/synth_summary.txt
+
+$(TILE_DIR)/stamps/1_synth: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS) FORCE
+	$(call content_stamp,WALK_SEGMENTS=$(WALK_SEGMENTS) $(TILE_STAMP))
+
+# Layout steps
+# Each step starts from the checkpoint of the one before and writes its own
+# database and DEF.
+# $(call tile_step,NAME,SCRIPT,INPUT,MORE_OUTPUTS)
+define tile_step
+$(TILE_DIR)/$(1).odb $(TILE_DIR)/$(1).def $(4) &: $(TILE_DIR)/stamps/$(1)
+	@mkdir -p $(TILE_DIR)/logs
+	$$(call layout,$$(firstword $(2)),$(TILE_DIR)/logs/$(1).log)
+
+$(TILE_DIR)/stamps/$(1): $(3) $(2) $$(TILE_SETUP) $$(TILE_CONSTRAINTS) FORCE
+	$$(call content_stamp,$$(TILE_STAMP))
+endef
+
+$(eval $(call tile_step,2_floorplan,flow/tile_floorplan.tcl,$(TILE_DIR)/1_synth.v))
+$(eval $(call tile_step,3_power_grid,flow/tile_power_grid.tcl,$(TILE_DIR)/2_floorplan.odb))
+$(eval $(call tile_step,4_scan_replace,flow/tile_scan_replace.tcl flow/scan_replace.tcl,$(TILE_DIR)/3_power_grid.odb))
+$(eval $(call tile_step,5_global_place,flow/tile_global_place.tcl,$(TILE_DIR)/4_scan_replace.odb))
+$(eval $(call tile_step,6_scan_stitch,flow/tile_scan_stitch.tcl flow/scan_stitch.tcl flow/write_netlists.tcl,\
+  $(TILE_DIR)/5_global_place.odb,$(TILE_DIR)/6_scan_stitch.v $(TILE_DIR)/6_scan_stitch_equiv.v))
+$(eval $(call tile_step,7_placed,flow/tile_detail_place.tcl flow/tile_report_paths.tcl,$(TILE_DIR)/6_scan_stitch.odb,$(TILE_DIR)/7_placed.v))
+
+# Equivalence of the stitched netlist with the RTL, scan_en held at 0
+$(TILE_DIR)/equiv.pass: $(TILE_DIR)/stamps/equiv
+	$(call prove_equivalent,ttr_tile,$(TILE_RTL),WALK_SEGMENTS=$(WALK_SEGMENTS),$(TILE_DIR)/6_scan_stitch_equiv.v,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv)
+	touch $@
+
+$(TILE_DIR)/stamps/equiv: $(TILE_DIR)/6_scan_stitch_equiv.v $(TILE_RTL) tools/tools.mk FORCE
+	$(call content_stamp,WALK_SEGMENTS=$(WALK_SEGMENTS) $(TILE_STAMP))
+
+# Floorplan and scan targets
+# $(call check_tile_layout,DATABASE)
+define check_tile_layout
+	CHECK_DB=$(1) $(call layout,scripts/check_tile_layout.tcl,$(TILE_DIR)/logs/check_$(basename $(notdir $(1))).log)
+	cat $(TILE_DIR)/reports/check_$(basename $(notdir $(1))).txt
+endef
+
+tile-check: $(TILE_DIR)/4_scan_replace.odb $(TILE_DIR)/7_placed.odb
+	$(call check_tile_layout,$(TILE_DIR)/4_scan_replace.odb)
+	$(call check_tile_layout,$(TILE_DIR)/7_placed.odb)
+
+# Views for the top: abstract and timing models at SS, TT and FF
+TILE_CORNERS = SS TT FF
+TILE_VIEWS = $(TILE_DIR)/views/ttr_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/views/ttr_tile_$(call lower,$(corner)).lib)
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+tile-views: $(TILE_VIEWS)
+
+$(TILE_DIR)/views/ttr_tile.lef: $(TILE_DIR)/stamps/abstract
+	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/abstract.log)
+
+$(TILE_DIR)/stamps/abstract: $(TILE_DIR)/7_placed.odb flow/tile_abstract.tcl $(TILE_SETUP) FORCE
+	$(call content_stamp,$(TILE_STAMP))
+
+define tile_model
+$(TILE_DIR)/views/ttr_tile_$(call lower,$(1)).lib: $(TILE_DIR)/stamps/model_$(1)
+	CORNER=$(1) $$(call layout,flow/tile_timing_model.tcl,$(TILE_DIR)/logs/model_$(1).log)
+
+$(TILE_DIR)/stamps/model_$(1): $(TILE_DIR)/7_placed.odb flow/tile_timing_model.tcl $$(TILE_SETUP) $$(TILE_CONSTRAINTS) FORCE
+	$$(call content_stamp,$$(TILE_STAMP) $$(LIBS_$(1)))
+endef
+$(foreach corner,$(TILE_CORNERS),$(eval $(call tile_model,$(corner))))
+
+# CI: the flow to scan stitching, its constraint, macro and supply checks in
+# both modes, the floorplan and scan targets, and equivalence with the RTL
+ci-tile: $(TILE_DIR)/6_scan_stitch.odb $(TILE_DIR)/equiv.pass
+	MODE=func $(call layout,flow/tile_ci_checks.tcl,$(TILE_DIR)/logs/ci_checks_func.log)
+	MODE=shift $(call layout,flow/tile_ci_checks.tcl,$(TILE_DIR)/logs/ci_checks_shift.log)
+	cat $(TILE_DIR)/reports/ci_checks_func.txt $(TILE_DIR)/reports/ci_checks_shift.txt
+	$(call check_tile_layout,$(TILE_DIR)/4_scan_replace.odb)
+	$(call check_tile_layout,$(TILE_DIR)/6_scan_stitch.odb)
+
+# Cell counts for other walk-curve sizes, each synthesized in a folder of its own
+TILE_SIZES = 16 12 8
+tile-sizes:
+	@mkdir -p $(TILE_DIR)/reports
+	for segments in $(TILE_SIZES); do \
+	  $(MAKE) --no-print-directory WALK_SEGMENTS=$$segments TILE_DIR=$(BUILD)/ttr_tile_sizes/$$segments \
+	    $(BUILD)/ttr_tile_sizes/$$segments/1_synth.v; \
+	done
+	for segments in $(TILE_SIZES); do \
+	  echo "WALK_SEGMENTS $$segments: $$(grep -h '^cells ' $(BUILD)/ttr_tile_sizes/$$segments/reports/synth_summary.txt)"; \
+	done | tee $(TILE_DIR)/reports/tile_sizes.txt

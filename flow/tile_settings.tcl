@@ -1,0 +1,72 @@
+# ttr_tile flow settings, by stage
+
+set design ttr_tile
+set tile_dir $::env(TILE_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set func_sdc constraints/ttr_tile_func.sdc
+set model_sdc constraints/ttr_tile_model.sdc
+
+# floorplan
+set site_name asap7sc7p5t
+set utilization 0.62
+set aspect_ratio 2.0
+set core_margin_x 0.54
+set core_margin_y 0.54
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins, south to north along the east edge
+set pin_edge east
+set pin_layers {M4 M6}
+set pin_groups_south {tower_data gain_data offset_data walk_break}
+set pin_groups_middle {scan_in scan_en clk pipe_enable scan_out}
+set pin_groups_north {walk_data drawer_data result_data}
+set pin_group_gap 0.5
+set pin_middle_pitch 0.384
+set pin_end_keepout 1.0
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_first 0
+set scan_chain_count 4
+set scan_gate_cell AND2x2_ASAP7_75t_L
+set scan_row_band 2.16
+
+# placement
+set place_density 0.70
+set setup_margin 0
+
+# reports: register groups whose worst paths are named, by the pins they end at
+set named_paths {
+    {gain multiply, stage 5}          {*u_gain.low_s5*/D *u_gain.high_s5*/D}
+    {gain add and saturate, stage 6}  {*u_gain.energy_s6*/D}
+    {breakpoint compare, stage 5}     {*u_select.reached_s5*/D}
+    {segment mux, stage 6}            {*u_select.slope_s6*/D *u_select.intercept_s6*/D *u_select.distance_s6*/D}
+    {walk multiply, stage 7}          {*u_correct.product_s7*/D}
+    {walk correction, stage 8}        {*u_correct.time_s8*/D}
+    {cell combine, stage 9}           {*u_combine.*_s9*/D}
+    {tower profile, stage 10}         {*u_profile.*_s10*/D}
+    {classification, stage 11}        {*u_profile.result_s11*/D}
+    {result ports}                    {result_data*}
+    {clock gate enables}              {*u_icg/ENA}
+}

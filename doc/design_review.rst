@@ -49,7 +49,7 @@ and the case stays open until the first full layout pass.
      - high
      - Our model of the SRAM holds ``rd_out`` while ``ce_in`` is low and
        during a write, and the integration notes require this of the macro.
-     - ``workload``, ``random`` and ``stalls`` runs (every enabled run ends in
+     - ``workload``, ``random`` and ``gaps`` runs (every enabled run ends in
        disabled cycles); gate-level runs use the same model
    * - R4
      - "A disabled cycle changes no state" was false as first written: in the

@@ -74,7 +74,7 @@ it. In a stream in which every cycle is enabled, this is 12 cycles from
 ``link_data`` to ``trig_data``, and we quote the latency as 12 enabled cycles.
 
 Equivalently, ``trig_data`` can change in cycle x only when ``link_enable`` was
-high in cycle x - 2, or in the second cycle of a reset (see below). Every word
+high in cycle x - 2, or in cycle r0 + 2 of a reset (see `Reset and ready`_). Every word
 gives exactly one result. A data word gives a computed result when it is
 *valid* (the block is ready, see below), and the empty result otherwise. Every
 gap word gives the empty result.
@@ -259,13 +259,14 @@ Reset and ready
 ---------------
 
 ``rst_n`` is sampled on every clock edge, whatever ``link_enable`` does. The
-minimum reset is one cycle with ``rst_n`` low. Let r be the last cycle with
-``rst_n`` low. The reset covers the cycles with ``rst_n`` low and cycle r + 1:
+minimum reset is one cycle with ``rst_n`` low. Let r0 be the first and r the
+last cycle of a run of cycles with ``rst_n`` low. The reset covers cycles r0 to
+r + 1:
 
 - words presented in those cycles are dropped: they store nothing, commit
   nothing, are not counted as drawers and give no result;
-- from cycle r + 2, ``trig_data`` shows the empty result for every tower, and
-  results of words presented before the reset never appear;
+- from cycle r0 + 2, ``trig_data`` shows the empty result for every tower,
+  and results of words presented before the reset never appear;
 - bank 0 becomes active, and the mask, the commit mark and the drawer count are
   cleared;
 - the *ready* bit is cleared.

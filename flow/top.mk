@@ -1,0 +1,93 @@
+# ttr_top: synthesis with the tiles as hardened blocks, to the placed, scan-stitched database
+
+TOP_DIR = $(BUILD)/ttr_top
+TOP_RTL ?= $(sort $(wildcard rtl/ttr_*.v))
+TOP_CONSTRAINTS = $(wildcard constraints/ttr_top_*.sdc)
+TOP_HOOKS = $(FLOW_HOOKS) tools/top_layout_hooks.tcl
+TOP_SETUP = flow/top_settings.tcl flow/top_setup.tcl $(TOP_HOOKS)
+TOP_STAMP = $(TOOL_VERSIONS) $(PLATFORM_DIR) $(LIBS_SS) $(DONT_USE_CELLS)
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# The tile enters as its abstract and timing models
+TILE_LEF = $(TILE_DIR)/views/ttr_tile.lef
+TILE_LIB_SS = $(TILE_DIR)/views/ttr_tile_ss.lib
+TILE_LIB_TT = $(TILE_DIR)/views/ttr_tile_tt.lib
+TILE_LIB_FF = $(TILE_DIR)/views/ttr_tile_ff.lib
+TOP_VIEWS = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
+export TOP_DIR TOP_HOOKS TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF
+
+# The router's forecast of detailed routing, run after the global route
+ROUTE_HOOKS = tools/top_route_hooks.tcl
+export ROUTE_HOOKS
+
+.PHONY: top top-route top-images top-check top-ci-checks
+
+top: $(TOP_DIR)/7_placed.odb
+
+# Synthesis
+# The tile stays a black box, timed by its SS model. That model and the SRAM's
+# Liberty follow the cells, so that the cells give the units.
+$(TOP_DIR)/1_synth.v: export SYNTH_TOP = ttr_top
+$(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES = ttr_tile
+$(TOP_DIR)/1_synth.v: export SYNTH_RTL = $(TOP_RTL)
+$(TOP_DIR)/1_synth.v: export SYNTH_PARAMETERS = WALK_SEGMENTS=$(WALK_SEGMENTS)
+$(TOP_DIR)/1_synth.v: export SYNTH_SDC = constraints/ttr_top_func.sdc
+$(TOP_DIR)/1_synth.v: export SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/1_synth.v: export SYNTH_STAGES = $(TOP_DIR)/synth_stages
+$(TOP_DIR)/1_synth.v: export SYNTH_REPORTS = $(TOP_DIR)/reports
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth
+	@mkdir -p $(TOP_DIR)/logs
+	rm -rf $(SYNTH_STAGES)
+	LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS) $(SRAM_LIB)" $(call synthesize,$(TOP_DIR)/logs/1_synth.log)
+	cat $(TOP_DIR)/reports/synth_summary.txt
+
+$(TOP_DIR)/stamps/1_synth: $(TOP_RTL) $(TILE_LIB_SS) tools/synth.tcl $(TOP_CONSTRAINTS) FORCE
+	$(call content_stamp,WALK_SEGMENTS=$(WALK_SEGMENTS) $(TOP_STAMP))
+
+# Layout steps
+# Each step starts from the checkpoint of the one before and writes its own
+# database and DEF.
+# $(call top_step,NAME,SCRIPT,INPUT,MORE_OUTPUTS)
+define top_step
+$(TOP_DIR)/$(1).odb $(TOP_DIR)/$(1).def $(4) &: $(TOP_DIR)/stamps/$(1)
+	@mkdir -p $(TOP_DIR)/logs
+	$$(call layout,$$(firstword $(2)),$(TOP_DIR)/logs/$(1).log)
+
+$(TOP_DIR)/stamps/$(1): $(3) $(2) $$(TOP_SETUP) $$(TOP_VIEWS) $$(TOP_CONSTRAINTS) FORCE
+	$$(call content_stamp,$$(TOP_STAMP))
+endef
+
+$(eval $(call top_step,2_floorplan,flow/top_floorplan.tcl,$(TOP_DIR)/1_synth.v))
+$(eval $(call top_step,3_power_grid,flow/top_power_grid.tcl,$(TOP_DIR)/2_floorplan.odb))
+$(eval $(call top_step,4_scan_replace,flow/top_scan_replace.tcl flow/scan_replace.tcl,$(TOP_DIR)/3_power_grid.odb))
+$(eval $(call top_step,5_global_place,flow/top_global_place.tcl,$(TOP_DIR)/4_scan_replace.odb))
+$(eval $(call top_step,6_scan_stitch,flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/write_netlists.tcl,\
+  $(TOP_DIR)/5_global_place.odb,$(TOP_DIR)/6_scan_stitch.v $(TOP_DIR)/6_scan_stitch_equiv.v))
+$(eval $(call top_step,7_placed,flow/top_detail_place.tcl,$(TOP_DIR)/6_scan_stitch.odb,$(TOP_DIR)/7_placed.v))
+$(eval $(call top_step,8_global_route,flow/top_global_route.tcl $(ROUTE_HOOKS),$(TOP_DIR)/7_placed.odb,\
+  $(TOP_DIR)/8_global_route.guide $(TOP_DIR)/reports/crowded.txt))
+
+top-route: $(TOP_DIR)/8_global_route.odb
+
+# Pictures, drawn by OpenROAD from the DEF: the placed top, and the places that the
+# router's forecast finds crowded
+TOP_IMAGES = $(TOP_DIR)/images/ttr_top.png $(TOP_DIR)/images/ttr_top_congestion.png
+
+top-images: $(TOP_IMAGES)
+
+$(TOP_IMAGES) &: $(TOP_DIR)/8_global_route.def $(TOP_DIR)/reports/crowded.txt flow/top_image.tcl flow/top_settings.tcl
+	@mkdir -p $(TOP_DIR)/images $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_DIR=$(TOP_DIR)/images IMAGE_NAME=ttr_top \
+	  IMAGE_CONGESTION=$(TOP_DIR)/reports/crowded.txt \
+	  openroad -no_splash -exit flow/top_image.tcl > $(TOP_DIR)/logs/images.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/images.log; exit 1; }
+
+# Floorplan and scan targets
+top-check: $(TOP_DIR)/7_placed.odb
+	CHECK_DB=$< $(call layout,scripts/check_top_layout.tcl,$(TOP_DIR)/logs/check_7_placed.log)
+
+# Constraint, macro and supply checks in both modes, on the placed database
+top-ci-checks: $(TOP_DIR)/7_placed.odb
+	MODE=func $(call layout,flow/top_ci_checks.tcl,$(TOP_DIR)/logs/ci_checks_func.log)
+	MODE=shift $(call layout,flow/top_ci_checks.tcl,$(TOP_DIR)/logs/ci_checks_shift.log)
+	cat $(TOP_DIR)/reports/ci_checks_func.txt $(TOP_DIR)/reports/ci_checks_shift.txt

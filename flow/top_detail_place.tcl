@@ -1,0 +1,34 @@
+# ttr_top repair and detailed placement at the slow corner
+
+source flow/top_settings.tcl
+set corners {SS FF}
+source flow/top_setup.tcl
+
+open_stage 6_scan_stitch
+constrain $func_sdc
+free_scan_enable
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Buffers at the ports, then slew, load and fanout
+buffer_ports
+repair_design
+detailed_placement
+
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired here at both corners on ideal clocks, so that the buffers in front
+# of the SRAM pins (about five a pin) take their room now. The clock tree step repairs
+# hold again.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Functional timing, with scan_en held low again as the mode does
+set_case_analysis 0 [get_ports $scan_enable_port]
+report_stage 7_placed
+report_named_paths 7_placed
+report_cell_counts 7_placed
+
+save_stage 7_placed
+write_verilog $top_dir/7_placed.v

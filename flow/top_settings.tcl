@@ -1,0 +1,74 @@
+# ttr_top flow settings, by stage
+
+set design ttr_top
+set top_dir $::env(TOP_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set func_sdc constraints/ttr_top_func.sdc
+set shift_sdc constraints/ttr_top_shift.sdc
+set sram_master fakeram7_64x256
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
+set tile_master ttr_tile
+set clock_gate_master ICG*
+
+# floorplan
+set site_name asap7sc7p5t
+set edge_margin 1.08
+set feeder_height 14.04
+set channel_target 5.0
+set channel_limit 10.0
+# The die keeps the planned width of about 153 um. The tile came out narrower than
+# planned, and the spine takes the difference, because the SRAM stack leaves only M5
+# and M7 to run north there: the global route overflowed by about 10,000 gcell tracks
+# with a 56 um spine and a 2 um gap behind the SRAMs, and by none at 70 and 8.6 um.
+set spine_width 70.2
+set north_strip 2.7
+set sram_stack {u_gain_a u_gain_b u_cal u_walk}
+set sram_west_facing {u_gain_a u_cal}
+set sram_gap 1.08
+set sram_back_gap 8.64
+set macro_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layer_south M5
+set pin_layer_north M5
+set pin_layer_west M4
+set control_ports {link_enable link_gap rst_n}
+
+# routing layers
+set signal_layers M2-M7
+set power_layers {M8 M9}
+
+# power grid
+# The M5 straps are twice as far apart as in the tile, because over the SRAM stack
+# M5 is one of the two layers left for the signals that run north.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m5_offset 0.3
+set bump_width 16.0
+set bump_pitch 50.0
+set bump_offset 25.0
+# The kit's default via arrays above M6 break its cut spacing (V6) and its GDS rules
+# (M8 to M9), so these connections get wider cut pitches.
+set m8_m9_cut_pitch 0.114
+set m6_m8_cut_pitch {0.34 0.08}
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_first 32
+set scan_chain_count 8
+set scan_gate_cell AND2x2_ASAP7_75t_L
+set scan_row_band 2.16
+
+# placement
+set merge_depth 21.6
+set place_density 0.55
+set setup_margin 0
+set hold_margin 0

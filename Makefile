@@ -62,5 +62,7 @@ endef
 FORCE:
 
 include tools/tools.mk
+include tools/checks_tools.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/checks.mk

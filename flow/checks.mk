@@ -1,0 +1,126 @@
+# The project's own checks of scan shift, reset and threshold mix
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_THREADS ?= 3
+
+.PHONY: checks scan-sim-tile scan-sim-top fourstate fourstate-rtl fourstate-netlist reset-random vt-share
+
+checks: scan-sim-tile scan-sim-top fourstate reset-random vt-share
+
+# Inputs from the layout
+# The checks read what the flow has left in build/ and never start it, so a
+# level that has not been built fails here for a missing file. The tile is
+# taken routed where that netlist exists.
+CHECK_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_DIR)/10_final.v) $(TILE_DIR)/7_placed.v)
+CHECK_TILE_LAYOUT ?= $(firstword $(wildcard $(TILE_DIR)/10_final.def) $(TILE_DIR)/7_placed.def)
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/7_placed.v
+CHECK_TOP_LAYOUT ?= $(TOP_DIR)/7_placed.def
+CHECK_TILE_SCAN_REPORT ?= $(TILE_DIR)/reports/scan_chains.txt
+CHECK_TOP_SCAN_REPORT ?= $(TOP_DIR)/reports/scan_chains.txt
+
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SRAM_MODEL = rtl/models/fakeram7_64x256.v
+
+# $(call require,FILES)
+define require
+	@for file in $(1); do \
+	  test -f $$file || { echo "FAIL $@: missing $$file"; exit 1; }; \
+	done
+endef
+
+# $(call simulation_netlist,NETLIST,COPY)
+# The kit has behavioural models of its RVT cells only. An LVT or SLVT cell
+# has the function of its RVT twin, so the copy names the twin.
+define simulation_netlist
+	$(call require,$(1))
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(2)
+endef
+
+# $(call file_list,FILES,LIST)
+define file_list
+	$(call require,$(1))
+	@printf '%s\n' $(1) > $(2)
+endef
+
+# $(call expect_verdict,LOG,SUMMARY)
+# The testbench ends with a summary line, so a run that stops early fails.
+define expect_verdict
+	@grep -q '^PASS $(2)' $(1) || { echo "FAIL $@: no passing '$(2)' line in $(1)"; exit 1; }
+endef
+
+# Scan shift through every chain
+# Chain lengths and polarities come from the stitching reports. At the top,
+# chains 0 to 31 run through the tile netlist in every instance.
+SCAN_BENCH = tests/scan/ttr_scan_check.sv
+SCAN_TILE_DIR = $(CHECKS_DIR)/scan_tile
+SCAN_TOP_DIR = $(CHECKS_DIR)/scan_top
+
+scan-sim-tile:
+	@mkdir -p $(SCAN_TILE_DIR)
+	tclsh scripts/scan_chain_table.tcl $(SCAN_TILE_DIR)/chains.txt $(CHECK_TILE_SCAN_REPORT)
+	$(call simulation_netlist,$(CHECK_TILE_NETLIST),$(SCAN_TILE_DIR)/ttr_tile.v)
+	$(call file_list,$(CELL_MODELS) $(SCAN_TILE_DIR)/ttr_tile.v $(SCAN_BENCH) tests/scan/ttr_scan_tile_tb.sv,$(SCAN_TILE_DIR)/files.f)
+	$(call simulate,$(SCAN_TILE_DIR)/files.f,ttr_scan_tile_tb,$(SCAN_TILE_DIR)/run.log,+chains=$(SCAN_TILE_DIR)/chains.txt)
+	$(call expect_verdict,$(SCAN_TILE_DIR)/run.log,scan shift:)
+
+scan-sim-top:
+	@mkdir -p $(SCAN_TOP_DIR)
+	tclsh scripts/scan_chain_table.tcl $(SCAN_TOP_DIR)/chains.txt $(CHECK_TOP_SCAN_REPORT) $(CHECK_TILE_SCAN_REPORT) 8
+	$(call simulation_netlist,$(CHECK_TILE_NETLIST),$(SCAN_TOP_DIR)/ttr_tile.v)
+	$(call simulation_netlist,$(CHECK_TOP_NETLIST),$(SCAN_TOP_DIR)/ttr_top.v)
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(SCAN_TOP_DIR)/ttr_tile.v $(SCAN_TOP_DIR)/ttr_top.v \
+	  $(SCAN_BENCH) tests/scan/ttr_scan_top_tb.sv,$(SCAN_TOP_DIR)/files.f)
+	$(call simulate,$(SCAN_TOP_DIR)/files.f,ttr_scan_top_tb,$(SCAN_TOP_DIR)/run.log,+chains=$(SCAN_TOP_DIR)/chains.txt)
+	$(call expect_verdict,$(SCAN_TOP_DIR)/run.log,scan shift:)
+
+# Four-state reset
+# The RTL run also watches the control registers bound in by
+# ttr_fourstate_binds.sv, seven of them. The netlist run has the tile netlist
+# in every instance and checks the ports alone.
+FOURSTATE_BENCH = tests/fourstate/ttr_fourstate_pkg.sv tests/fourstate/ttr_fourstate_tb.sv
+FOURSTATE_WATCHES = tests/fourstate/ttr_register_watch.sv tests/fourstate/ttr_fourstate_binds.sv
+FOURSTATE_RTL ?= $(sort $(wildcard rtl/ttr_*.v))
+FOURSTATE_RTL_DIR = $(CHECKS_DIR)/fourstate_rtl
+FOURSTATE_NETLIST_DIR = $(CHECKS_DIR)/fourstate_netlist
+
+fourstate: fourstate-rtl fourstate-netlist
+
+fourstate-rtl:
+	@mkdir -p $(FOURSTATE_RTL_DIR)
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH) $(FOURSTATE_WATCHES),$(FOURSTATE_RTL_DIR)/files.f)
+	$(call simulate,$(FOURSTATE_RTL_DIR)/files.f,ttr_fourstate_tb,$(FOURSTATE_RTL_DIR)/run.log,+watches=7)
+	$(call expect_verdict,$(FOURSTATE_RTL_DIR)/run.log,reset testbench:)
+
+fourstate-netlist:
+	@mkdir -p $(FOURSTATE_NETLIST_DIR)
+	$(call simulation_netlist,$(CHECK_TILE_NETLIST),$(FOURSTATE_NETLIST_DIR)/ttr_tile.v)
+	$(call simulation_netlist,$(CHECK_TOP_NETLIST),$(FOURSTATE_NETLIST_DIR)/ttr_top.v)
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_NETLIST_DIR)/ttr_tile.v $(FOURSTATE_NETLIST_DIR)/ttr_top.v \
+	  $(FOURSTATE_BENCH),$(FOURSTATE_NETLIST_DIR)/files.f)
+	$(call simulate,$(FOURSTATE_NETLIST_DIR)/files.f,ttr_fourstate_tb,$(FOURSTATE_NETLIST_DIR)/run.log,+watches=0)
+	$(call expect_verdict,$(FOURSTATE_NETLIST_DIR)/run.log,reset testbench:)
+
+# Reset from random starts
+# The same testbench on the RTL, two-state from a random start of every top
+# register. The port checks catch here what the RTL's optimism about unknown
+# conditions hides in the four-state run, such as a merge register that reset
+# does not load.
+RESET_STARTS = 1 2 3 4
+RESET_RANDOM_DIR = $(CHECKS_DIR)/reset_random
+
+reset-random: $(addprefix reset-random-,$(RESET_STARTS))
+
+reset-random-%:
+	@mkdir -p $(RESET_RANDOM_DIR)/$*
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH),$(RESET_RANDOM_DIR)/$*/files.f)
+	$(call simulate_random_start,$(RESET_RANDOM_DIR)/$*/files.f,ttr_fourstate_tb,$(RESET_RANDOM_DIR)/$*/run.log,+watches=0,ttr_top,$*)
+	$(call expect_verdict,$(RESET_RANDOM_DIR)/$*/run.log,reset testbench:)
+
+# Threshold mix
+# The specification allows SLVT in at most 35% of the cells of each level.
+SLVT_CEILING = 35
+
+vt-share:
+	tclsh scripts/vt_share.tcl $(SLVT_CEILING) ttr_tile=$(CHECK_TILE_LAYOUT) ttr_top=$(CHECK_TOP_LAYOUT)

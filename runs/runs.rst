@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the ``func`` mode unless the row says otherwise, with
+ideal clocks before the clock tree. Hold is the worst at either corner.
+Commits are those of the flow and RTL that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-sizes
+     - ttr_tile
+     - 6746345
+     - synthesis, ``WALK_SEGMENTS`` 16, 12, 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1751 (16)
+     - `first-synthesis`_
+   * - tile-placed-1
+     - ttr_tile
+     - 6746345
+     - detailed placement with repair
+     - +73.1
+     - 0
+     - +14.2 (SS)
+     - \-
+     - \-
+     - 3280 die
+     - `tile-placed-1`_
+   * - top-spine-56
+     - ttr_top
+     - before 9e5f8d1
+     - global route
+     - \-
+     - \-
+     - \-
+     - 10,093
+     - \-
+     - \-
+     - `top-placed-1`_
+   * - top-placed-1
+     - ttr_top
+     - 9e5f8d1
+     - global route after placement
+     - +77.2 (placed), +5.0 (routed globally)
+     - 0
+     - +4.7 (FF)
+     - 3
+     - \-
+     - 55,113 die
+     - `top-placed-1`_
+
+.. _first-synthesis: first_synthesis.rst
+.. _tile-placed-1: tile_placed_1.rst
+.. _top-placed-1: top_placed_1.rst

@@ -1,4 +1,4 @@
-# ttr_tile: synthesis to the placed, scan-stitched database, views and checks
+# ttr_tile: synthesis to the routed, filled layout and its GDS, views and checks
 
 TILE_DIR = $(BUILD)/ttr_tile
 TILE_RTL = $(addprefix rtl/,ttr_tile.v ttr_gain_multiply.v ttr_walk_select.v ttr_walk_correct.v \
@@ -8,9 +8,13 @@ TILE_SETUP = flow/tile_settings.tcl flow/tile_setup.tcl $(FLOW_HOOKS)
 TILE_STAMP = $(TOOL_VERSIONS) $(PLATFORM_DIR) $(LIBS_SS) $(DONT_USE_CELLS)
 export TILE_DIR
 
-.PHONY: tile tile-views tile-check ci-tile tile-sizes
+.PHONY: tile tile-cts tile-route tile-final tile-image tile-views tile-check ci-tile tile-sizes
 
 tile: $(TILE_DIR)/7_placed.odb
+tile-cts: $(TILE_DIR)/8_cts.odb
+tile-route: $(TILE_DIR)/9_route.odb
+tile-final: $(TILE_DIR)/10_final.gds
+tile-image: $(TILE_DIR)/ttr_tile.png
 
 # Synthesis
 $(TILE_DIR)/1_synth.v: export SYNTH_TOP = ttr_tile
@@ -50,6 +54,36 @@ $(eval $(call tile_step,6_scan_stitch,flow/tile_scan_stitch.tcl flow/scan_stitch
   $(TILE_DIR)/5_global_place.odb,$(TILE_DIR)/6_scan_stitch.v $(TILE_DIR)/6_scan_stitch_equiv.v))
 $(eval $(call tile_step,7_placed,flow/tile_detail_place.tcl flow/tile_report_paths.tcl,$(TILE_DIR)/6_scan_stitch.odb,$(TILE_DIR)/7_placed.v))
 
+# Clock tree and routing, timed at SS and FF, whose Liberty counts by content
+$(eval $(call tile_step,8_cts,flow/tile_cts.tcl flow/tile_corners.tcl,$(TILE_DIR)/7_placed.odb $(LIBS_FF)))
+$(eval $(call tile_step,9_route,flow/tile_route.tcl flow/tile_corners.tcl,$(TILE_DIR)/8_cts.odb $(LIBS_FF)))
+$(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TILE_DIR)/9_route.odb $(LIBS_FF),\
+  $(TILE_DIR)/10_final.v $(TILE_DIR)/10_final.spef))
+
+# GDS: the routed DEF with the kit's cells
+# $(call merge_gds,DEF,TOP,LEFS,GDS_FILES,OUTPUT,LOG)
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define merge_gds
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1) --top $(2) --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(3)) $(addprefix --gds ,$(4)) --out $(5) > $(6) 2>&1 \
+	  || { tail -20 $(6); exit 1; }
+	@tail -1 $(6)
+endef
+
+$(TILE_DIR)/10_final.gds: $(TILE_DIR)/stamps/gds
+	$(call merge_gds,$(TILE_DIR)/10_final.def,ttr_tile,$(TECH_LEF) $(CELL_LEFS),$(CELL_GDS),$@,$(TILE_DIR)/logs/gds.log)
+
+$(TILE_DIR)/stamps/gds: $(TILE_DIR)/10_final.def flow/gds_merge.py $(KLAYOUT_TECH) $(CELL_GDS) FORCE
+	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS))
+
+# Picture of the routed tile, drawn by OpenROAD from the DEF
+$(TILE_DIR)/ttr_tile.png: $(TILE_DIR)/10_final.def flow/tile_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
+	  openroad -threads $(THREADS) -no_splash -exit flow/tile_image.tcl > $(TILE_DIR)/logs/image.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/image.log; exit 1; }
+
 # Equivalence of the stitched netlist with the RTL, scan_en held at 0
 $(TILE_DIR)/equiv.pass: $(TILE_DIR)/stamps/equiv
 	$(call prove_equivalent,ttr_tile,$(TILE_RTL),WALK_SEGMENTS=$(WALK_SEGMENTS),$(TILE_DIR)/6_scan_stitch_equiv.v,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv)
@@ -69,24 +103,36 @@ tile-check: $(TILE_DIR)/4_scan_replace.odb $(TILE_DIR)/7_placed.odb
 	$(call check_tile_layout,$(TILE_DIR)/4_scan_replace.odb)
 	$(call check_tile_layout,$(TILE_DIR)/7_placed.odb)
 
-# Views for the top: abstract and timing models at SS, TT and FF
+# Views for the top, from the routed tile: abstract, netlist, constraints, and
+# timing models and parasitics at SS, TT and FF
 TILE_CORNERS = SS TT FF
-TILE_VIEWS = $(TILE_DIR)/views/ttr_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/views/ttr_tile_$(call lower,$(corner)).lib)
 lower = $(shell echo $(1) | tr A-Z a-z)
+TILE_VIEWS = $(addprefix $(TILE_DIR)/views/ttr_tile,.lef .sdc .v .gds) \
+  $(foreach corner,$(TILE_CORNERS),$(addprefix $(TILE_DIR)/views/ttr_tile_$(call lower,$(corner)),.lib .spef))
 
 tile-views: $(TILE_VIEWS)
 
-$(TILE_DIR)/views/ttr_tile.lef: $(TILE_DIR)/stamps/abstract
+$(TILE_DIR)/views/ttr_tile.lef $(TILE_DIR)/views/ttr_tile.sdc &: $(TILE_DIR)/stamps/abstract
+	@mkdir -p $(TILE_DIR)/views
 	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/abstract.log)
 
-$(TILE_DIR)/stamps/abstract: $(TILE_DIR)/7_placed.odb flow/tile_abstract.tcl $(TILE_SETUP) FORCE
+$(TILE_DIR)/stamps/abstract: $(TILE_DIR)/10_final.odb $(TILE_DIR)/10_final.spef flow/tile_abstract.tcl $(TILE_SETUP) $(TILE_CONSTRAINTS) FORCE
 	$(call content_stamp,$(TILE_STAMP))
 
+$(TILE_DIR)/views/ttr_tile.v: $(TILE_DIR)/10_final.v
+	@mkdir -p $(TILE_DIR)/views
+	cp $< $@
+
+$(TILE_DIR)/views/ttr_tile.gds: $(TILE_DIR)/10_final.gds
+	@mkdir -p $(TILE_DIR)/views
+	cp $< $@
+
 define tile_model
-$(TILE_DIR)/views/ttr_tile_$(call lower,$(1)).lib: $(TILE_DIR)/stamps/model_$(1)
+$(TILE_DIR)/views/ttr_tile_$(call lower,$(1)).lib $(TILE_DIR)/views/ttr_tile_$(call lower,$(1)).spef &: $(TILE_DIR)/stamps/model_$(1)
+	@mkdir -p $(TILE_DIR)/views
 	CORNER=$(1) $$(call layout,flow/tile_timing_model.tcl,$(TILE_DIR)/logs/model_$(1).log)
 
-$(TILE_DIR)/stamps/model_$(1): $(TILE_DIR)/7_placed.odb flow/tile_timing_model.tcl $$(TILE_SETUP) $$(TILE_CONSTRAINTS) FORCE
+$(TILE_DIR)/stamps/model_$(1): $(TILE_DIR)/10_final.odb flow/tile_timing_model.tcl $$(TILE_SETUP) $$(TILE_CONSTRAINTS) FORCE
 	$$(call content_stamp,$$(TILE_STAMP) $$(LIBS_$(1)))
 endef
 $(foreach corner,$(TILE_CORNERS),$(eval $(call tile_model,$(corner))))

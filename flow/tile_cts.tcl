@@ -1,0 +1,44 @@
+# ttr_tile clock tree, then repair at the slow and fast corners
+
+source flow/tile_settings.tcl
+source flow/tile_setup.tcl
+source flow/tile_corners.tcl
+
+open_stage 7_placed
+constrain $func_sdc
+clock_wire_rc
+free_scan_enable
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Tree
+# The tree runs from clk through the 29 clock gates to every flop. Its skew
+# is bounded because every port of the tile reads or drives a register, and
+# those registers must stay near the mean arrival that the port budgets count
+# from.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 20 {*}$::step_options(clock_tree)
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners 8_cts_tree
+
+# Repair
+# From here on the port budgets follow the tree. Setup binds at SS and hold
+# at FF, and the hold margin covers the few picoseconds by which a block reads
+# worse in flat timing at the top.
+constrain_on_tree $func_sdc
+set cts_setup_margin 25
+set cts_hold_margin 12
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+report_corners 8_cts
+
+save_stage 8_cts

@@ -35,6 +35,8 @@
     "top": "ttr_tb",
     "files": [
       "model/ttr_model.sv",
+      "tb/ttr_link_if.sv",
+      "tb/ttr_bench_pkg.sv",
       "tb/ttr_tb.sv"
     ],
     "inc": [],
@@ -50,12 +52,14 @@
       "+test=reset",
       "+test=gaps",
       "+test=edges"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ttr_model.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ttr_tile"
   ],
   "platform": "asap7",
   "flow": {

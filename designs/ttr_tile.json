@@ -31,6 +31,8 @@
       "rtl/ttr_output_merge.v",
       "rtl/ttr_top.v",
       "model/ttr_model.sv",
+      "tb/ttr_link_if.sv",
+      "tb/ttr_bench_pkg.sv",
       "tb/ttr_tb.sv"
     ],
     "inc": [],
@@ -47,7 +49,8 @@
       "+test=reset",
       "+test=gaps",
       "+test=edges"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ttr_model.sv",

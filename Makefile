@@ -17,6 +17,11 @@ help:
 	@echo "make tile-check     placed tile against its floorplan and scan targets"
 	@echo "make ci-tile        CI part of the tile: flow to scan stitching, checks, equivalence"
 	@echo "make tile-sizes     tile cell counts for several WALK_SEGMENTS values"
+	@echo "make tile-final     tile through clock tree, routing, fill and GDS"
+	@echo "make top            top from RTL to the placed, scan-stitched database"
+	@echo "make top-final      top through clock tree, routing, fill and GDS"
+	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"
+	@echo "make test           the CI checks"
 	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
 
 # PDK
@@ -60,6 +65,19 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# CI: sign-off's function checks of the top (the bench with the tile where it
+# stands, its coverage and mutants), the tile's flow to scan stitching with its checks
+# and equivalence, the RTL reset checks, and early sign-off runs on both levels
+.PHONY: test
+test:
+	signoff run signoff/ttr_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
+	$(MAKE) --no-print-directory ci-tile
+	signoff run signoff/ttr_tile.toml --early $(BUILD)/ttr_tile/6_scan_stitch.def --out $(BUILD)/signoff/ci_tile_early
+	$(MAKE) --no-print-directory $(BUILD)/ttr_top/1_synth.v
+	signoff run signoff/ttr_top.toml --early $(BUILD)/ttr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
+	$(MAKE) --no-print-directory fourstate-rtl reset-random
+
 
 include tools/tools.mk
 include tools/checks_tools.mk

@@ -69,12 +69,13 @@ FORCE:
 # CI: sign-off's function checks of the top (the bench with the tile where it
 # stands, its coverage and mutants), the tile's flow to scan stitching with its checks
 # and equivalence, the RTL reset checks, and early sign-off runs on both levels
+# (the top's on its synthesized netlist, which needs the tile's views)
 .PHONY: test
 test:
 	signoff run signoff/ttr_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
 	$(MAKE) --no-print-directory ci-tile
 	signoff run signoff/ttr_tile.toml --early $(BUILD)/ttr_tile/6_scan_stitch.def --out $(BUILD)/signoff/ci_tile_early
-	$(MAKE) --no-print-directory $(BUILD)/ttr_top/1_synth.v
+	$(MAKE) --no-print-directory tile-views $(BUILD)/ttr_top/1_synth.v
 	signoff run signoff/ttr_top.toml --early $(BUILD)/ttr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
 	$(MAKE) --no-print-directory fourstate-rtl reset-random
 

@@ -6,6 +6,12 @@ synth = "build/ttr_tile/1_synth.v"
 def = "build/ttr_tile/10_final.def"
 gds = "build/ttr_tile/10_final.gds"
 
+# the tile is tested where it stands, in the top's bench, which needs the
+# table macro's model; the kit ships only an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ttr_tile_func.sdc"]

@@ -82,6 +82,8 @@ test:
 
 include tools/tools.mk
 include tools/checks_tools.mk
+include tools/hier_tools.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/hier.mk

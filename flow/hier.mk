@@ -1,0 +1,54 @@
+# Checks of ttr_top across its tiles: flat timing of the enable and the broadcast, clock skew
+
+HIER_DIR ?= $(BUILD)/hier
+HIER_MODES = func shift
+HIER_CORNERS = SS FF
+
+# Inputs from the layout
+# The checks read what the flows have left in build/ and never start them, so
+# a level that has not been built fails here for a missing file. A % in the
+# tile SPEF stands for the corner (ss, ff), in the SDC for the mode.
+HIER_TOP_NETLIST ?= $(TOP_DIR)/10_final.v
+HIER_TOP_SPEF ?= $(TOP_DIR)/10_final.spef
+HIER_TILE_NETLIST ?= $(TILE_DIR)/views/ttr_tile.v
+HIER_TILE_SPEF ?= $(TILE_DIR)/views/ttr_tile_%.spef
+HIER_SDC ?= constraints/ttr_top_%.sdc
+
+.PHONY: hier-checks hier-flat hier-skew
+
+hier-checks: hier-flat hier-skew
+
+# $(call hier_sessions,SCRIPT,NAME,TITLE)
+# One timer session for each mode and corner. Every session runs even after
+# one has failed, and the summary then judges them all, so that a session
+# that stopped early or left no report fails too.
+define hier_sessions
+	@mkdir -p $(HIER_DIR)/reports $(HIER_DIR)/logs
+	@status=0; \
+	for mode in $(HIER_MODES); do \
+	  for corner in $(HIER_CORNERS); do \
+	    report=$(HIER_DIR)/reports/$(2)_$${mode}_$${corner}.txt; \
+	    log=$(HIER_DIR)/logs/$(2)_$${mode}_$${corner}.log; \
+	    lower=$$(tr A-Z a-z <<< $$corner); \
+	    rm -f $$report; \
+	    echo "$(2): $$mode $$corner, log $$log"; \
+	    HIER_MODE=$$mode HIER_CORNER=$$corner HIER_REPORT=$$report \
+	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TOP_SPEF=$(HIER_TOP_SPEF) \
+	    HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) HIER_TILE_SPEF=$(subst %,$$lower,$(HIER_TILE_SPEF)) \
+	    HIER_SDC=$(subst %,$${mode},$(HIER_SDC)) \
+	    $(call time_flat,$(1),$$log) || status=1; \
+	  done; \
+	done; \
+	tclsh scripts/hier_summary.tcl "$(3)" $(HIER_DIR)/reports/$(2).txt \
+	  $(foreach mode,$(HIER_MODES),$(foreach corner,$(HIER_CORNERS),$(HIER_DIR)/reports/$(2)_$(mode)_$(corner).txt)) \
+	  || status=1; \
+	exit $$status
+endef
+
+# Enable and broadcast, flat across all eight tiles
+hier-flat:
+	$(call hier_sessions,scripts/flat_timing.tcl,flat_timing,flat timing of the enable and the broadcast (slack in ps))
+
+# Clock insertion delay and skew through the hierarchy
+hier-skew:
+	$(call hier_sessions,scripts/hier_skew.tcl,hier_skew,clock skew through the hierarchy (ps))

@@ -81,8 +81,10 @@ Stage Level  Work
 
 Each broadcast field reaches the tile one stage before the stage that uses it,
 from a register copy at the top, so tiles carry only their own tower's offsets.
-The walk row is sent from a stage-4 copy and the drawer word from a stage-7
-copy. Without this, fields registered at stage 4 but used at stages 6 to 11
+The walk row is registered once at stage 3 beside its SRAM and copied for
+each row at stage 4, which crosses the stack as often as four stage-3 copies
+would and saves 768 flops. The drawer word runs down a short shared pipe in
+the spine and is copied for each row at stage 7. Without this, fields registered at stage 4 but used at stages 6 to 11
 would need about 890 carry flops in each tile.
 
 Table store
@@ -118,7 +120,12 @@ Tile
 ~~~~
 
 The tile is a 2:1 rectangle whose core is sized so that its cells after scan
-replacement, with taps, fill 62% of it. It routes and supplies on M1 to M6,
+replacement, with taps, fill 62% of it. The floorplan script computes it from
+the synthesized netlist. With 1,751 um2 of cells, 174 um2 more for the scan
+cells and 21 um2 of taps, the core needs 1,946 / 0.62 = 3,139 um2, and the
+die comes to 40.5 by 81.0 um (3,280.5 um2), with a core of 39.42 by 79.92 um
+(3,150.4 um2). The architecture's first floorplan assumed 24,000 cells and
+47.4 by 94.8 um, but the tile synthesizes to about 11,500 cells. It routes and supplies on M1 to M6,
 with its power pins on its M6 straps. All its pins lie on the east edge, which
 faces the spine, on M4 and M6, grouped by interface, with the enable and clock
 pins at mid-height. The tile has 735 signal pins with ``WALK_SEGMENTS`` at 16:
@@ -130,10 +137,16 @@ Top
 
 The tiles stand in two columns of four on either side of a central spine. The
 west column holds tiles 0 to 3 and the east column tiles 4 to 7, south to north,
-with 5 um channels between tiles. East tiles are mirrored about the vertical
+with 5.4 um channels between tiles. This is the smallest channel that keeps
+the tile rows a whole number of the tile's M6 strap pitch apart. The top is
+153.36 by 359.37 um: its height follows from four tiles, three channels, the
+feeder strip and the merge strip, and its width from two tiles and the spine. East tiles are mirrored about the vertical
 axis so that every pin edge faces the spine.
 
-The spine holds the four SRAMs in one stack at mid-height. ``u_gain_a`` and
+The spine is 70.2 um wide and holds the four SRAMs in one stack at
+mid-height. The first floorplan's 56 um left only 2.16 um of logic behind each
+SRAM, and the global route overflowed on 10,093 gcell tracks beside the
+stack, so we widened it (see the runs). ``u_gain_a`` and
 ``u_cal`` face west, and ``u_gain_b`` and ``u_walk`` are mirrored to face east.
 Each has a logic strip on its pin side for the stage-3 registers and the hold
 buffers on its inputs. The stack is 4 x 46.8 = 187.2 um tall, and over it only

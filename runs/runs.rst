@@ -64,7 +64,19 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - 55,113 die
      - `top-placed-1`_
+   * - tile-signoff-1
+     - ttr_tile
+     - bf6e07b
+     - routed, GDS, sign-off
+     - +41.2
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `tile-signoff-1`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
+.. _tile-signoff-1: tile_signoff_1.rst

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner
+The RTL is frozen at commit a9dd43a (`rtl-freeze`_). One row for each run
+that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the ``func`` mode unless the row says otherwise, with
 ideal clocks before the clock tree. Hold is the worst at either corner.
 Commits are those of the flow and RTL that the run used.
@@ -80,3 +81,4 @@ Commits are those of the flow and RTL that the run used.
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
 .. _tile-signoff-1: tile_signoff_1.rst
+.. _rtl-freeze: rtl_freeze.rst

@@ -6,7 +6,7 @@ set ttr_mode func
 set ttr_constraints [file dirname [info script]]
 source $ttr_constraints/ttr_tile_clock.sdc
 
-# Scan shift is off in functional operation, so scan_out reads 0.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free here, so that the models keep the scan paths to
+# scan_out and from scan_en; the top holds it in each of its modes.
 
 source $ttr_constraints/ttr_tile_io.sdc

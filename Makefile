@@ -97,7 +97,9 @@ test:
 include tools/tools.mk
 include tools/checks_tools.mk
 include tools/hier_tools.mk
+include tools/gatesim_tools.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/hier.mk
+include flow/gatesim.mk

@@ -76,9 +76,21 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 3280 die
      - `tile-signoff-1`_
+   * - tile-signoff-2
+     - ttr_tile
+     - 9c17e13
+     - sign-off PASS
+     - +41.2
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `tile-signoff-2`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
 .. _tile-signoff-1: tile_signoff_1.rst
 .. _rtl-freeze: rtl_freeze.rst
+.. _tile-signoff-2: tile_signoff_2.rst

@@ -9,6 +9,7 @@ ttr_tile,excepted_endpoints,0
 ttr_tile,exceptions,2
 ttr_tile,hold_slack_ns,0.0105
 ttr_tile,period_ns,0.891
+ttr_tile,power_mw,8.87664
 ttr_tile,setup_slack_ns,0.041185
 ttr_tile,synth_cells,11469
 ttr_tile,timed_endpoints,9630

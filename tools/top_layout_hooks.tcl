@@ -4,3 +4,18 @@
 # leaves out laypnr's buffering against crosstalk, which no limit of the top asks for
 # and which took some 16,000 repeaters on the top's long buses.
 set_signoff_aim -placed
+
+# Options of laypnr's own, added to single steps of the top's flow
+# The top's tree is held to half the tile's skew, because global routing adds 15 to
+# 25 ps to it, and the link and merge registers must stay within 44 ps (5% of the
+# period) of the mean clock arrival.
+set ::step_options(clock_tree) {-max_skew 15}
+
+# On the global routes, setup repair changes the cells of failing paths alone. By
+# default it sizes all cells together there, which put 14,700 buffers on the top and
+# overflowed the incremental route.
+set ::step_options(route_setup) {-few_cells}
+
+# Hold repair pads only the ends that miss the margin. By default it also pads the
+# ends that meet it narrowly, which took 1,900 buffers for one failing end.
+set ::step_options(hold) {-hold_missed_only}

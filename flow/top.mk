@@ -1,4 +1,4 @@
-# ttr_top: synthesis with the tiles as hardened blocks, to the placed, scan-stitched database
+# ttr_top: synthesis with the tiles as hardened blocks, to the routed, filled layout and its GDS
 
 TOP_DIR = $(BUILD)/ttr_top
 TOP_RTL ?= $(sort $(wildcard rtl/ttr_*.v))
@@ -13,6 +13,7 @@ TILE_LEF = $(TILE_DIR)/views/ttr_tile.lef
 TILE_LIB_SS = $(TILE_DIR)/views/ttr_tile_ss.lib
 TILE_LIB_TT = $(TILE_DIR)/views/ttr_tile_tt.lib
 TILE_LIB_FF = $(TILE_DIR)/views/ttr_tile_ff.lib
+TILE_GDS = $(TILE_DIR)/views/ttr_tile.gds
 TOP_VIEWS = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 export TOP_DIR TOP_HOOKS TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF
 
@@ -20,7 +21,14 @@ export TOP_DIR TOP_HOOKS TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF
 ROUTE_HOOKS = tools/top_route_hooks.tcl
 export ROUTE_HOOKS
 
-.PHONY: top top-route top-images top-check top-ci-checks
+# The tool's evening out of the tree on the global routes, its repair on the
+# extracted wires after the detailed route, and its mending of the last markers
+TREE_HOOKS = tools/top_tree_hooks.tcl
+ROUTED_HOOKS = tools/top_routed_hooks.tcl
+FINISH_HOOKS = tools/top_finish_hooks.tcl
+export TREE_HOOKS ROUTED_HOOKS FINISH_HOOKS
+
+.PHONY: top top-route top-images top-check top-ci-checks top-cts top-final top-final-images top-timing top-bumps
 
 top: $(TOP_DIR)/7_placed.odb
 
@@ -69,6 +77,32 @@ $(eval $(call top_step,8_global_route,flow/top_global_route.tcl $(ROUTE_HOOKS),$
 
 top-route: $(TOP_DIR)/8_global_route.odb
 
+# Clock tree, routing and fill, timed at SS and FF, whose Liberty counts by content
+TOP_TREE = flow/top_clock.tcl
+$(eval $(call top_step,8_cts,flow/top_cts.tcl $(TOP_TREE),$(TOP_DIR)/7_placed.odb $(LIBS_FF)))
+$(eval $(call top_step,9_route,flow/top_route.tcl $(TOP_TREE) $(TREE_HOOKS) $(ROUTED_HOOKS),$(TOP_DIR)/8_cts.odb $(LIBS_FF),\
+  $(TOP_DIR)/9_route.guide))
+$(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_route.odb $(LIBS_FF),\
+  $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef))
+
+top-cts: $(TOP_DIR)/8_cts.odb
+top-final: $(TOP_DIR)/10_final.gds
+
+# GDS: the routed DEF with the kit's cells and the tile's own GDS
+# The kit ships no layout for the SRAM, which stays an empty cell.
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TOP_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)
+TOP_GDS_CELLS = $(CELL_GDS) $(TILE_GDS)
+
+$(TOP_DIR)/10_final.gds: $(TOP_DIR)/stamps/gds
+	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_DIR)/10_final.def --top ttr_top --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) --allow-empty fakeram7_64x256 \
+	  --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
+
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/10_final.def flow/gds_merge.py $(KLAYOUT_TECH) $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) FORCE
+	$(call content_stamp,)
+
 # Pictures, drawn by OpenROAD from the DEF: the placed top, and the places that the
 # router's forecast finds crowded
 TOP_IMAGES = $(TOP_DIR)/images/ttr_top.png $(TOP_DIR)/images/ttr_top_congestion.png
@@ -81,6 +115,32 @@ $(TOP_IMAGES) &: $(TOP_DIR)/8_global_route.def $(TOP_DIR)/reports/crowded.txt fl
 	  IMAGE_CONGESTION=$(TOP_DIR)/reports/crowded.txt \
 	  openroad -no_splash -exit flow/top_image.tcl > $(TOP_DIR)/logs/images.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/images.log; exit 1; }
+
+# Pictures of the routed top, and of the places where its global route was crowded
+TOP_ROUTED_IMAGES = $(TOP_DIR)/images/ttr_top_routed.png $(TOP_DIR)/images/ttr_top_routed_congestion.png
+
+top-final-images: $(TOP_ROUTED_IMAGES)
+
+$(TOP_ROUTED_IMAGES) &: $(TOP_DIR)/10_final.def $(TOP_DIR)/9_route.odb flow/top_image.tcl flow/top_settings.tcl
+	@mkdir -p $(TOP_DIR)/images $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_DIR=$(TOP_DIR)/images IMAGE_NAME=ttr_top_routed \
+	  IMAGE_CONGESTION=$(TOP_DIR)/reports/9_congestion.rpt \
+	  openroad -threads $(THREADS) -no_splash -exit flow/top_image.tcl > $(TOP_DIR)/logs/images_routed.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/images_routed.log; exit 1; }
+
+# Slack in both modes after the clock tree and on the extracted final layout
+TOP_TIMING = $(foreach stage,8_cts 10_final,$(foreach mode,func shift,$(TOP_DIR)/reports/$(stage)_$(mode).txt))
+
+top-timing: $(TOP_TIMING)
+
+$(TOP_DIR)/reports/%_func.txt $(TOP_DIR)/reports/%_shift.txt &: $(TOP_DIR)/%.odb flow/top_modes.tcl $(TOP_TREE) $(TOP_CONSTRAINTS)
+	STAGE=$* MODE=func $(call layout,flow/top_modes.tcl,$(TOP_DIR)/logs/$*_func.log)
+	STAGE=$* MODE=shift $(call layout,flow/top_modes.tcl,$(TOP_DIR)/logs/$*_shift.log)
+	@head -3 $(TOP_DIR)/reports/$*_func.txt $(TOP_DIR)/reports/$*_shift.txt
+
+# The sign-off configuration's bump feed points against the M9 straps of the final DEF
+top-bumps: $(TOP_DIR)/10_final.def
+	tclsh scripts/top_bump_sources.tcl $< signoff/ttr_top.toml
 
 # Floorplan and scan targets
 top-check: $(TOP_DIR)/7_placed.odb

@@ -1,5 +1,5 @@
 # ttr_top power grid: M1 rails, M5 and M6 straps over the logic, M8 over every strap of
-# M6 (the tiles' own included), and M9 straps under the bump pads
+# M6 (the tiles' own included), M7 straps that join them, and M9 straps under the bump pads
 
 source flow/top_settings.tcl
 source flow/top_setup.tcl
@@ -33,30 +33,39 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 {*}$strap_options
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 {*}$strap_options
 
-# Bump straps: each rail's straps are one bump pitch apart and VDD and VSS are offset by
-# half of it, centred on the die.
+# Bump straps: each rail's pads are one bump pitch apart and VDD and VSS are offset by
+# half of it, centred on the die. The deck allows M9 no wider than 2 um, so each pad
+# stands on a group of narrow straps that spans it.
 set die_width [to_um [[$block getDieArea] xMax]]
-set bump_straps [expr {int(($die_width - $bump_offset - $bump_width) / $bump_pitch) + 1}]
-set span [expr {($bump_straps - 1) * $bump_pitch + $bump_offset + $bump_width}]
+set bump_columns [expr {int(($die_width - $bump_offset - $bump_width) / $bump_pitch) + 1}]
+set span [expr {($bump_columns - 1) * $bump_pitch + $bump_offset + $bump_width}]
 set bump_start [expr {($die_width - $span + $bump_width) / 2.0 - [to_um [[$block getCoreArea] xMin]]}]
-add_pdn_stripe -grid top -layer M9 -width $bump_width -spacing [expr {$bump_offset - $bump_width}] \
-    -pitch $bump_pitch -offset $bump_start -starts_with POWER -extend_to_boundary
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+    set offset [expr {$bump_start + ($strap - ($m9_straps - 1) / 2.0) * $m9_pitch}]
+    foreach net {VDD VSS} {
+        add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch -offset $offset -extend_to_boundary
+        set offset [expr {$offset + $bump_offset}]
+    }
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAMs: their M4 pins meet the M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# tiles: their M6 pins meet the M8 straps that lie over them
+# tiles: their M6 pins meet the M7 straps that cross them
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells $tile_master
-add_pdn_connect -grid tile -layers {M6 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $upper_cut_pitch
 
 pdngen -failed_via_report $top_dir/reports/power_grid_failed_vias.txt
 check_power_grid -net VDD

@@ -49,13 +49,23 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 10.8
 set m5_offset 0.3
+# M6 and M8 run the same way, so M7 straps join them. A direct stack from M6 to M8 laid
+# M7 pads along the whole overlap, wider than the deck's 0.64 um for M7 (M7.W.2).
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 5.4
 set bump_width 16.0
 set bump_pitch 50.0
 set bump_offset 25.0
+# Four straps of 1.6 um on a 4 um pitch span each 16 um pad. The grid generator drops
+# M9 straps that stand 2 um or less apart.
+set m9_width 1.6
+set m9_pitch 4.0
+set m9_straps 4
 # The kit's default via arrays above M6 break its cut spacing (V6) and its GDS rules
 # (M8 to M9), so these connections get wider cut pitches.
 set m8_m9_cut_pitch 0.114
-set m6_m8_cut_pitch {0.34 0.08}
+set upper_cut_pitch {0.34 0.08}
 
 # scan
 set scan_swap {DFFHQNx1 SDFHx1}

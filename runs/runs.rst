@@ -87,6 +87,17 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 3280 die
      - `tile-signoff-2`_
+   * - top-signoff-1
+     - ttr_top
+     - before 0019816
+     - routed, GDS, sign-off
+     - +15.7
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 244
+     - 55,113 die
+     - `top-signoff-1`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -94,3 +105,4 @@ Commits are those of the flow and RTL that the run used.
 .. _tile-signoff-1: tile_signoff_1.rst
 .. _rtl-freeze: rtl_freeze.rst
 .. _tile-signoff-2: tile_signoff_2.rst
+.. _top-signoff-1: top_signoff_1.rst

@@ -89,7 +89,7 @@ Commits are those of the flow and RTL that the run used.
      - `tile-signoff-2`_
    * - top-signoff-1
      - ttr_top
-     - before 0019816
+     - a751ddf, earlier grid
      - routed, GDS, sign-off
      - +15.7
      - 0

@@ -52,6 +52,13 @@ inverters on the long buses: the link register's fan-out to the tiles and
 SRAM write data, the row copies, and the walk row. The clock tree and hold
 repair will add more.
 
+The router's forecast of crowded places after the global route is drawn in
+``doc/images/ttr_top_crowding.png`` (``make top-images``, by
+``flow/top_image.tcl``). It marks the spine beside and below the SRAM stack
+and the feeder corners, where the link register's fan-out leaves the feeder
+strip. OpenROAD's own congestion heat map did not finish in ten minutes on
+this layout, so the router's list of crowded places stands in for it.
+
 Open after this run
 -------------------
 

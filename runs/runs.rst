@@ -98,6 +98,17 @@ Commits are those of the flow and RTL that the run used.
      - 244
      - 55,113 die
      - `top-signoff-1`_
+   * - hier-checks-1
+     - flat
+     - a751ddf
+     - flat timing and skew of the routed top
+     - +153.8
+     - 0
+     - +17.2 (FF)
+     - \-
+     - \-
+     - \-
+     - `hier-checks-1`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -106,3 +117,4 @@ Commits are those of the flow and RTL that the run used.
 .. _rtl-freeze: rtl_freeze.rst
 .. _tile-signoff-2: tile_signoff_2.rst
 .. _top-signoff-1: top_signoff_1.rst
+.. _hier-checks-1: hier_checks_1.rst

@@ -15,20 +15,20 @@ infinity.
 Top-level ports
 ---------------
 
-============== ====== ===== ===========================================================
-Port           Width  Dir   Meaning
-============== ====== ===== ===========================================================
-``clk``        1      in    clock, 0.891 ns in ``func``, 10 ns in ``shift``
-``rst_n``      1      in    synchronous reset, active low
-``link_enable`` 1     in    crossing sequencer enable; the word on ``link_data`` is
-                            taken only in a cycle with ``link_enable`` high
-``link_gap``   1      in    orbit-gap marker for the word in the same cycle
-``link_data``  960    in    one drawer (data word) or one packet (gap word)
-``trig_data``  160    out   tower t result at [20t+19:20t]
-``scan_en``    1      in    scan shift enable, 0 in functional operation
-``scan_in``    40     in    scan chain inputs
-``scan_out``   40     out   scan chain outputs, 0 while ``scan_en`` is 0
-============== ====== ===== ===========================================================
+================= ====== ===== =========================================================
+Port              Width  Dir   Meaning
+================= ====== ===== =========================================================
+``clk``           1      in    clock, 0.891 ns in ``func``, 10 ns in ``shift``
+``rst_n``         1      in    synchronous reset, active low
+``link_enable``   1      in    crossing sequencer enable; the word on ``link_data`` is
+                               taken only in a cycle with ``link_enable`` high
+``link_gap``      1      in    orbit-gap marker for the word in the same cycle
+``link_data``     960    in    one drawer (data word) or one packet (gap word)
+``trig_data``     160    out   tower t result at [20t+19:20t]
+``scan_en``       1      in    scan shift enable, 0 in functional operation
+``scan_in``       40     in    scan chain inputs
+``scan_out``      40     out   scan chain outputs, 0 while ``scan_en`` is 0
+================= ====== ===== =========================================================
 
 A cycle with ``link_enable`` high is an *enabled cycle*, and the word presented
 in it is an *enabled word*. An enabled word with ``link_gap`` high is a *gap

@@ -25,7 +25,10 @@ set phase [expr {([[$tile0 getBBox] yMin] + [dict get $straps centre] - [[$block
 set strap_options [list -width [to_um [dict get $straps width]] -spacing [to_um [dict get $straps spacing]] \
     -pitch [to_um [dict get $straps pitch]] -offset [to_um $phase] \
     -starts_with [expr {[dict get $straps first] eq "VDD" ? "POWER" : "GROUND"}]]
-puts "power grid: M6 and M8 straps $strap_options"
+set m8_pitch [expr {[dict get $straps pitch] / $m8_repeats}]
+set m8_options [list -width [to_um [dict get $straps width]] -spacing [to_um [dict get $straps spacing]] \
+    -pitch [to_um $m8_pitch] -offset [to_um [expr {$phase % $m8_pitch}]] [lindex $strap_options end-1] [lindex $strap_options end]]
+puts "power grid: M6 straps $strap_options, M8 straps $m8_options"
 
 # logic grid
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
@@ -35,7 +38,7 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch 
 add_pdn_stripe -grid top -layer M6 {*}$strap_options
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
     -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 {*}$strap_options
+add_pdn_stripe -grid top -layer M8 {*}$m8_options
 
 # Bump straps: each rail's pads are one bump pitch apart and VDD and VSS are offset by
 # half of it, centred on the die. The deck allows M9 no wider than 2 um, so each pad

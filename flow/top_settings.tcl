@@ -52,8 +52,12 @@ set m5_offset 0.3
 # M6 and M8 run the same way, so M7 straps join them. A direct stack from M6 to M8 laid
 # M7 pads along the whole overlap, wider than the deck's 0.64 um for M7 (M7.W.2).
 set m7_width 0.544
-set m7_pitch 10.8
-set m7_offset 5.4
+set m7_pitch 5.4
+set m7_offset 2.7
+# M8 repeats the tiles' strap pattern this many times a pitch, the tile straps among
+# its own. At once a pitch, with M7 straps every 10.8 um, sign-off read 2.55% of drop
+# on VSS in the feeder strip, against 2.5%.
+set m8_repeats 2
 set bump_width 16.0
 set bump_pitch 50.0
 set bump_offset 25.0

@@ -8,6 +8,9 @@
 # that spans it. The VDD and VSS groups lie 25 um apart, and so do the pad rows,
 # so that the pads of both rails form one checkerboard of 25 um. Under each pad
 # every strap of its group is fed at three points along its centre line.
+# The rows start at the south edge, less the edge margin, since the feeder strip
+# there draws the most current of the top. Centred on the die, they left the
+# strip 28 um from the first VSS row, and sign-off read 2.55% of drop on VSS.
 
 if {[llength $argv] ni {1 2}} {
     puts stderr "usage: tclsh scripts/top_bump_sources.tcl DEF ?CONFIG.toml?"
@@ -70,7 +73,7 @@ dict for {net found} $straps {
 # Pad rows, centred on the die, the rails alternating row by row
 set row_pitch [expr {$bump_pitch / 2.0}]
 set rows [expr {int(($die_height - $bump_width) / $row_pitch) + 1}]
-set first_row [expr {($die_height - ($rows - 1) * $row_pitch) / 2.0}]
+set first_row [expr {$edge_margin + $bump_width / 2.0}]
 set sources [dict create VDD {} VSS {}]
 for {set row 0} {$row < $rows} {incr row} {
     set net [expr {$row % 2 ? "VSS" : "VDD"}]

@@ -35,53 +35,54 @@ reason = "scan chains are stitched by location after global placement, with each
 
 # Bump pads on M9, 16 um wide on a 50 um grid for each rail, each over a group of
 # four 1.6 um straps, fed at three points along each strap under the pad. The VDD
-# and VSS groups lie 25 um apart and so do the pad rows, centred on the die.
-# Written from the routed DEF's M9 straps by scripts/top_bump_sources.tcl, which
-# also checks this list against them (make top-bumps).
+# and VSS groups lie 25 um apart and so do the pad rows, which start at the south
+# edge over the feeder strip. Written from the routed DEF's M9 straps by
+# scripts/top_bump_sources.tcl, which also checks this list against them
+# (make top-bumps).
 [power]
 sources.VDD = [
-    ["M9", 8.18, 11.19], ["M9", 8.18, 17.19], ["M9", 8.18, 23.19], ["M9", 12.18, 11.19], ["M9", 12.18, 17.19], ["M9", 12.18, 23.19], ["M9", 16.18, 11.19], ["M9", 16.18, 17.19], ["M9", 16.18, 23.19], ["M9", 20.18, 11.19], ["M9", 20.18, 17.19], ["M9", 20.18, 23.19],
-    ["M9", 58.18, 11.19], ["M9", 58.18, 17.19], ["M9", 58.18, 23.19], ["M9", 62.18, 11.19], ["M9", 62.18, 17.19], ["M9", 62.18, 23.19], ["M9", 66.18, 11.19], ["M9", 66.18, 17.19], ["M9", 66.18, 23.19], ["M9", 70.18, 11.19], ["M9", 70.18, 17.19], ["M9", 70.18, 23.19],
-    ["M9", 108.18, 11.19], ["M9", 108.18, 17.19], ["M9", 108.18, 23.19], ["M9", 112.18, 11.19], ["M9", 112.18, 17.19], ["M9", 112.18, 23.19], ["M9", 116.18, 11.19], ["M9", 116.18, 17.19], ["M9", 116.18, 23.19], ["M9", 120.18, 11.19], ["M9", 120.18, 17.19], ["M9", 120.18, 23.19],
-    ["M9", 8.18, 61.19], ["M9", 8.18, 67.19], ["M9", 8.18, 73.19], ["M9", 12.18, 61.19], ["M9", 12.18, 67.19], ["M9", 12.18, 73.19], ["M9", 16.18, 61.19], ["M9", 16.18, 67.19], ["M9", 16.18, 73.19], ["M9", 20.18, 61.19], ["M9", 20.18, 67.19], ["M9", 20.18, 73.19],
-    ["M9", 58.18, 61.19], ["M9", 58.18, 67.19], ["M9", 58.18, 73.19], ["M9", 62.18, 61.19], ["M9", 62.18, 67.19], ["M9", 62.18, 73.19], ["M9", 66.18, 61.19], ["M9", 66.18, 67.19], ["M9", 66.18, 73.19], ["M9", 70.18, 61.19], ["M9", 70.18, 67.19], ["M9", 70.18, 73.19],
-    ["M9", 108.18, 61.19], ["M9", 108.18, 67.19], ["M9", 108.18, 73.19], ["M9", 112.18, 61.19], ["M9", 112.18, 67.19], ["M9", 112.18, 73.19], ["M9", 116.18, 61.19], ["M9", 116.18, 67.19], ["M9", 116.18, 73.19], ["M9", 120.18, 61.19], ["M9", 120.18, 67.19], ["M9", 120.18, 73.19],
-    ["M9", 8.18, 111.19], ["M9", 8.18, 117.19], ["M9", 8.18, 123.19], ["M9", 12.18, 111.19], ["M9", 12.18, 117.19], ["M9", 12.18, 123.19], ["M9", 16.18, 111.19], ["M9", 16.18, 117.19], ["M9", 16.18, 123.19], ["M9", 20.18, 111.19], ["M9", 20.18, 117.19], ["M9", 20.18, 123.19],
-    ["M9", 58.18, 111.19], ["M9", 58.18, 117.19], ["M9", 58.18, 123.19], ["M9", 62.18, 111.19], ["M9", 62.18, 117.19], ["M9", 62.18, 123.19], ["M9", 66.18, 111.19], ["M9", 66.18, 117.19], ["M9", 66.18, 123.19], ["M9", 70.18, 111.19], ["M9", 70.18, 117.19], ["M9", 70.18, 123.19],
-    ["M9", 108.18, 111.19], ["M9", 108.18, 117.19], ["M9", 108.18, 123.19], ["M9", 112.18, 111.19], ["M9", 112.18, 117.19], ["M9", 112.18, 123.19], ["M9", 116.18, 111.19], ["M9", 116.18, 117.19], ["M9", 116.18, 123.19], ["M9", 120.18, 111.19], ["M9", 120.18, 117.19], ["M9", 120.18, 123.19],
-    ["M9", 8.18, 161.19], ["M9", 8.18, 167.19], ["M9", 8.18, 173.19], ["M9", 12.18, 161.19], ["M9", 12.18, 167.19], ["M9", 12.18, 173.19], ["M9", 16.18, 161.19], ["M9", 16.18, 167.19], ["M9", 16.18, 173.19], ["M9", 20.18, 161.19], ["M9", 20.18, 167.19], ["M9", 20.18, 173.19],
-    ["M9", 58.18, 161.19], ["M9", 58.18, 167.19], ["M9", 58.18, 173.19], ["M9", 62.18, 161.19], ["M9", 62.18, 167.19], ["M9", 62.18, 173.19], ["M9", 66.18, 161.19], ["M9", 66.18, 167.19], ["M9", 66.18, 173.19], ["M9", 70.18, 161.19], ["M9", 70.18, 167.19], ["M9", 70.18, 173.19],
-    ["M9", 108.18, 161.19], ["M9", 108.18, 167.19], ["M9", 108.18, 173.19], ["M9", 112.18, 161.19], ["M9", 112.18, 167.19], ["M9", 112.18, 173.19], ["M9", 116.18, 161.19], ["M9", 116.18, 167.19], ["M9", 116.18, 173.19], ["M9", 120.18, 161.19], ["M9", 120.18, 167.19], ["M9", 120.18, 173.19],
-    ["M9", 8.18, 211.19], ["M9", 8.18, 217.19], ["M9", 8.18, 223.19], ["M9", 12.18, 211.19], ["M9", 12.18, 217.19], ["M9", 12.18, 223.19], ["M9", 16.18, 211.19], ["M9", 16.18, 217.19], ["M9", 16.18, 223.19], ["M9", 20.18, 211.19], ["M9", 20.18, 217.19], ["M9", 20.18, 223.19],
-    ["M9", 58.18, 211.19], ["M9", 58.18, 217.19], ["M9", 58.18, 223.19], ["M9", 62.18, 211.19], ["M9", 62.18, 217.19], ["M9", 62.18, 223.19], ["M9", 66.18, 211.19], ["M9", 66.18, 217.19], ["M9", 66.18, 223.19], ["M9", 70.18, 211.19], ["M9", 70.18, 217.19], ["M9", 70.18, 223.19],
-    ["M9", 108.18, 211.19], ["M9", 108.18, 217.19], ["M9", 108.18, 223.19], ["M9", 112.18, 211.19], ["M9", 112.18, 217.19], ["M9", 112.18, 223.19], ["M9", 116.18, 211.19], ["M9", 116.18, 217.19], ["M9", 116.18, 223.19], ["M9", 120.18, 211.19], ["M9", 120.18, 217.19], ["M9", 120.18, 223.19],
-    ["M9", 8.18, 261.19], ["M9", 8.18, 267.19], ["M9", 8.18, 273.19], ["M9", 12.18, 261.19], ["M9", 12.18, 267.19], ["M9", 12.18, 273.19], ["M9", 16.18, 261.19], ["M9", 16.18, 267.19], ["M9", 16.18, 273.19], ["M9", 20.18, 261.19], ["M9", 20.18, 267.19], ["M9", 20.18, 273.19],
-    ["M9", 58.18, 261.19], ["M9", 58.18, 267.19], ["M9", 58.18, 273.19], ["M9", 62.18, 261.19], ["M9", 62.18, 267.19], ["M9", 62.18, 273.19], ["M9", 66.18, 261.19], ["M9", 66.18, 267.19], ["M9", 66.18, 273.19], ["M9", 70.18, 261.19], ["M9", 70.18, 267.19], ["M9", 70.18, 273.19],
-    ["M9", 108.18, 261.19], ["M9", 108.18, 267.19], ["M9", 108.18, 273.19], ["M9", 112.18, 261.19], ["M9", 112.18, 267.19], ["M9", 112.18, 273.19], ["M9", 116.18, 261.19], ["M9", 116.18, 267.19], ["M9", 116.18, 273.19], ["M9", 120.18, 261.19], ["M9", 120.18, 267.19], ["M9", 120.18, 273.19],
-    ["M9", 8.18, 311.19], ["M9", 8.18, 317.19], ["M9", 8.18, 323.19], ["M9", 12.18, 311.19], ["M9", 12.18, 317.19], ["M9", 12.18, 323.19], ["M9", 16.18, 311.19], ["M9", 16.18, 317.19], ["M9", 16.18, 323.19], ["M9", 20.18, 311.19], ["M9", 20.18, 317.19], ["M9", 20.18, 323.19],
-    ["M9", 58.18, 311.19], ["M9", 58.18, 317.19], ["M9", 58.18, 323.19], ["M9", 62.18, 311.19], ["M9", 62.18, 317.19], ["M9", 62.18, 323.19], ["M9", 66.18, 311.19], ["M9", 66.18, 317.19], ["M9", 66.18, 323.19], ["M9", 70.18, 311.19], ["M9", 70.18, 317.19], ["M9", 70.18, 323.19],
-    ["M9", 108.18, 311.19], ["M9", 108.18, 317.19], ["M9", 108.18, 323.19], ["M9", 112.18, 311.19], ["M9", 112.18, 317.19], ["M9", 112.18, 323.19], ["M9", 116.18, 311.19], ["M9", 116.18, 317.19], ["M9", 116.18, 323.19], ["M9", 120.18, 311.19], ["M9", 120.18, 317.19], ["M9", 120.18, 323.19],
+    ["M9", 8.18, 3.08], ["M9", 8.18, 9.08], ["M9", 8.18, 15.08], ["M9", 12.18, 3.08], ["M9", 12.18, 9.08], ["M9", 12.18, 15.08], ["M9", 16.18, 3.08], ["M9", 16.18, 9.08], ["M9", 16.18, 15.08], ["M9", 20.18, 3.08], ["M9", 20.18, 9.08], ["M9", 20.18, 15.08],
+    ["M9", 58.18, 3.08], ["M9", 58.18, 9.08], ["M9", 58.18, 15.08], ["M9", 62.18, 3.08], ["M9", 62.18, 9.08], ["M9", 62.18, 15.08], ["M9", 66.18, 3.08], ["M9", 66.18, 9.08], ["M9", 66.18, 15.08], ["M9", 70.18, 3.08], ["M9", 70.18, 9.08], ["M9", 70.18, 15.08],
+    ["M9", 108.18, 3.08], ["M9", 108.18, 9.08], ["M9", 108.18, 15.08], ["M9", 112.18, 3.08], ["M9", 112.18, 9.08], ["M9", 112.18, 15.08], ["M9", 116.18, 3.08], ["M9", 116.18, 9.08], ["M9", 116.18, 15.08], ["M9", 120.18, 3.08], ["M9", 120.18, 9.08], ["M9", 120.18, 15.08],
+    ["M9", 8.18, 53.08], ["M9", 8.18, 59.08], ["M9", 8.18, 65.08], ["M9", 12.18, 53.08], ["M9", 12.18, 59.08], ["M9", 12.18, 65.08], ["M9", 16.18, 53.08], ["M9", 16.18, 59.08], ["M9", 16.18, 65.08], ["M9", 20.18, 53.08], ["M9", 20.18, 59.08], ["M9", 20.18, 65.08],
+    ["M9", 58.18, 53.08], ["M9", 58.18, 59.08], ["M9", 58.18, 65.08], ["M9", 62.18, 53.08], ["M9", 62.18, 59.08], ["M9", 62.18, 65.08], ["M9", 66.18, 53.08], ["M9", 66.18, 59.08], ["M9", 66.18, 65.08], ["M9", 70.18, 53.08], ["M9", 70.18, 59.08], ["M9", 70.18, 65.08],
+    ["M9", 108.18, 53.08], ["M9", 108.18, 59.08], ["M9", 108.18, 65.08], ["M9", 112.18, 53.08], ["M9", 112.18, 59.08], ["M9", 112.18, 65.08], ["M9", 116.18, 53.08], ["M9", 116.18, 59.08], ["M9", 116.18, 65.08], ["M9", 120.18, 53.08], ["M9", 120.18, 59.08], ["M9", 120.18, 65.08],
+    ["M9", 8.18, 103.08], ["M9", 8.18, 109.08], ["M9", 8.18, 115.08], ["M9", 12.18, 103.08], ["M9", 12.18, 109.08], ["M9", 12.18, 115.08], ["M9", 16.18, 103.08], ["M9", 16.18, 109.08], ["M9", 16.18, 115.08], ["M9", 20.18, 103.08], ["M9", 20.18, 109.08], ["M9", 20.18, 115.08],
+    ["M9", 58.18, 103.08], ["M9", 58.18, 109.08], ["M9", 58.18, 115.08], ["M9", 62.18, 103.08], ["M9", 62.18, 109.08], ["M9", 62.18, 115.08], ["M9", 66.18, 103.08], ["M9", 66.18, 109.08], ["M9", 66.18, 115.08], ["M9", 70.18, 103.08], ["M9", 70.18, 109.08], ["M9", 70.18, 115.08],
+    ["M9", 108.18, 103.08], ["M9", 108.18, 109.08], ["M9", 108.18, 115.08], ["M9", 112.18, 103.08], ["M9", 112.18, 109.08], ["M9", 112.18, 115.08], ["M9", 116.18, 103.08], ["M9", 116.18, 109.08], ["M9", 116.18, 115.08], ["M9", 120.18, 103.08], ["M9", 120.18, 109.08], ["M9", 120.18, 115.08],
+    ["M9", 8.18, 153.08], ["M9", 8.18, 159.08], ["M9", 8.18, 165.08], ["M9", 12.18, 153.08], ["M9", 12.18, 159.08], ["M9", 12.18, 165.08], ["M9", 16.18, 153.08], ["M9", 16.18, 159.08], ["M9", 16.18, 165.08], ["M9", 20.18, 153.08], ["M9", 20.18, 159.08], ["M9", 20.18, 165.08],
+    ["M9", 58.18, 153.08], ["M9", 58.18, 159.08], ["M9", 58.18, 165.08], ["M9", 62.18, 153.08], ["M9", 62.18, 159.08], ["M9", 62.18, 165.08], ["M9", 66.18, 153.08], ["M9", 66.18, 159.08], ["M9", 66.18, 165.08], ["M9", 70.18, 153.08], ["M9", 70.18, 159.08], ["M9", 70.18, 165.08],
+    ["M9", 108.18, 153.08], ["M9", 108.18, 159.08], ["M9", 108.18, 165.08], ["M9", 112.18, 153.08], ["M9", 112.18, 159.08], ["M9", 112.18, 165.08], ["M9", 116.18, 153.08], ["M9", 116.18, 159.08], ["M9", 116.18, 165.08], ["M9", 120.18, 153.08], ["M9", 120.18, 159.08], ["M9", 120.18, 165.08],
+    ["M9", 8.18, 203.08], ["M9", 8.18, 209.08], ["M9", 8.18, 215.08], ["M9", 12.18, 203.08], ["M9", 12.18, 209.08], ["M9", 12.18, 215.08], ["M9", 16.18, 203.08], ["M9", 16.18, 209.08], ["M9", 16.18, 215.08], ["M9", 20.18, 203.08], ["M9", 20.18, 209.08], ["M9", 20.18, 215.08],
+    ["M9", 58.18, 203.08], ["M9", 58.18, 209.08], ["M9", 58.18, 215.08], ["M9", 62.18, 203.08], ["M9", 62.18, 209.08], ["M9", 62.18, 215.08], ["M9", 66.18, 203.08], ["M9", 66.18, 209.08], ["M9", 66.18, 215.08], ["M9", 70.18, 203.08], ["M9", 70.18, 209.08], ["M9", 70.18, 215.08],
+    ["M9", 108.18, 203.08], ["M9", 108.18, 209.08], ["M9", 108.18, 215.08], ["M9", 112.18, 203.08], ["M9", 112.18, 209.08], ["M9", 112.18, 215.08], ["M9", 116.18, 203.08], ["M9", 116.18, 209.08], ["M9", 116.18, 215.08], ["M9", 120.18, 203.08], ["M9", 120.18, 209.08], ["M9", 120.18, 215.08],
+    ["M9", 8.18, 253.08], ["M9", 8.18, 259.08], ["M9", 8.18, 265.08], ["M9", 12.18, 253.08], ["M9", 12.18, 259.08], ["M9", 12.18, 265.08], ["M9", 16.18, 253.08], ["M9", 16.18, 259.08], ["M9", 16.18, 265.08], ["M9", 20.18, 253.08], ["M9", 20.18, 259.08], ["M9", 20.18, 265.08],
+    ["M9", 58.18, 253.08], ["M9", 58.18, 259.08], ["M9", 58.18, 265.08], ["M9", 62.18, 253.08], ["M9", 62.18, 259.08], ["M9", 62.18, 265.08], ["M9", 66.18, 253.08], ["M9", 66.18, 259.08], ["M9", 66.18, 265.08], ["M9", 70.18, 253.08], ["M9", 70.18, 259.08], ["M9", 70.18, 265.08],
+    ["M9", 108.18, 253.08], ["M9", 108.18, 259.08], ["M9", 108.18, 265.08], ["M9", 112.18, 253.08], ["M9", 112.18, 259.08], ["M9", 112.18, 265.08], ["M9", 116.18, 253.08], ["M9", 116.18, 259.08], ["M9", 116.18, 265.08], ["M9", 120.18, 253.08], ["M9", 120.18, 259.08], ["M9", 120.18, 265.08],
+    ["M9", 8.18, 303.08], ["M9", 8.18, 309.08], ["M9", 8.18, 315.08], ["M9", 12.18, 303.08], ["M9", 12.18, 309.08], ["M9", 12.18, 315.08], ["M9", 16.18, 303.08], ["M9", 16.18, 309.08], ["M9", 16.18, 315.08], ["M9", 20.18, 303.08], ["M9", 20.18, 309.08], ["M9", 20.18, 315.08],
+    ["M9", 58.18, 303.08], ["M9", 58.18, 309.08], ["M9", 58.18, 315.08], ["M9", 62.18, 303.08], ["M9", 62.18, 309.08], ["M9", 62.18, 315.08], ["M9", 66.18, 303.08], ["M9", 66.18, 309.08], ["M9", 66.18, 315.08], ["M9", 70.18, 303.08], ["M9", 70.18, 309.08], ["M9", 70.18, 315.08],
+    ["M9", 108.18, 303.08], ["M9", 108.18, 309.08], ["M9", 108.18, 315.08], ["M9", 112.18, 303.08], ["M9", 112.18, 309.08], ["M9", 112.18, 315.08], ["M9", 116.18, 303.08], ["M9", 116.18, 309.08], ["M9", 116.18, 315.08], ["M9", 120.18, 303.08], ["M9", 120.18, 309.08], ["M9", 120.18, 315.08],
 ]
 sources.VSS = [
-    ["M9", 33.18, 36.19], ["M9", 33.18, 42.19], ["M9", 33.18, 48.19], ["M9", 37.18, 36.19], ["M9", 37.18, 42.19], ["M9", 37.18, 48.19], ["M9", 41.18, 36.19], ["M9", 41.18, 42.19], ["M9", 41.18, 48.19], ["M9", 45.18, 36.19], ["M9", 45.18, 42.19], ["M9", 45.18, 48.19],
-    ["M9", 83.18, 36.19], ["M9", 83.18, 42.19], ["M9", 83.18, 48.19], ["M9", 87.18, 36.19], ["M9", 87.18, 42.19], ["M9", 87.18, 48.19], ["M9", 91.18, 36.19], ["M9", 91.18, 42.19], ["M9", 91.18, 48.19], ["M9", 95.18, 36.19], ["M9", 95.18, 42.19], ["M9", 95.18, 48.19],
-    ["M9", 133.18, 36.19], ["M9", 133.18, 42.19], ["M9", 133.18, 48.19], ["M9", 137.18, 36.19], ["M9", 137.18, 42.19], ["M9", 137.18, 48.19], ["M9", 141.18, 36.19], ["M9", 141.18, 42.19], ["M9", 141.18, 48.19], ["M9", 145.18, 36.19], ["M9", 145.18, 42.19], ["M9", 145.18, 48.19],
-    ["M9", 33.18, 86.19], ["M9", 33.18, 92.19], ["M9", 33.18, 98.19], ["M9", 37.18, 86.19], ["M9", 37.18, 92.19], ["M9", 37.18, 98.19], ["M9", 41.18, 86.19], ["M9", 41.18, 92.19], ["M9", 41.18, 98.19], ["M9", 45.18, 86.19], ["M9", 45.18, 92.19], ["M9", 45.18, 98.19],
-    ["M9", 83.18, 86.19], ["M9", 83.18, 92.19], ["M9", 83.18, 98.19], ["M9", 87.18, 86.19], ["M9", 87.18, 92.19], ["M9", 87.18, 98.19], ["M9", 91.18, 86.19], ["M9", 91.18, 92.19], ["M9", 91.18, 98.19], ["M9", 95.18, 86.19], ["M9", 95.18, 92.19], ["M9", 95.18, 98.19],
-    ["M9", 133.18, 86.19], ["M9", 133.18, 92.19], ["M9", 133.18, 98.19], ["M9", 137.18, 86.19], ["M9", 137.18, 92.19], ["M9", 137.18, 98.19], ["M9", 141.18, 86.19], ["M9", 141.18, 92.19], ["M9", 141.18, 98.19], ["M9", 145.18, 86.19], ["M9", 145.18, 92.19], ["M9", 145.18, 98.19],
-    ["M9", 33.18, 136.19], ["M9", 33.18, 142.19], ["M9", 33.18, 148.19], ["M9", 37.18, 136.19], ["M9", 37.18, 142.19], ["M9", 37.18, 148.19], ["M9", 41.18, 136.19], ["M9", 41.18, 142.19], ["M9", 41.18, 148.19], ["M9", 45.18, 136.19], ["M9", 45.18, 142.19], ["M9", 45.18, 148.19],
-    ["M9", 83.18, 136.19], ["M9", 83.18, 142.19], ["M9", 83.18, 148.19], ["M9", 87.18, 136.19], ["M9", 87.18, 142.19], ["M9", 87.18, 148.19], ["M9", 91.18, 136.19], ["M9", 91.18, 142.19], ["M9", 91.18, 148.19], ["M9", 95.18, 136.19], ["M9", 95.18, 142.19], ["M9", 95.18, 148.19],
-    ["M9", 133.18, 136.19], ["M9", 133.18, 142.19], ["M9", 133.18, 148.19], ["M9", 137.18, 136.19], ["M9", 137.18, 142.19], ["M9", 137.18, 148.19], ["M9", 141.18, 136.19], ["M9", 141.18, 142.19], ["M9", 141.18, 148.19], ["M9", 145.18, 136.19], ["M9", 145.18, 142.19], ["M9", 145.18, 148.19],
-    ["M9", 33.18, 186.19], ["M9", 33.18, 192.19], ["M9", 33.18, 198.19], ["M9", 37.18, 186.19], ["M9", 37.18, 192.19], ["M9", 37.18, 198.19], ["M9", 41.18, 186.19], ["M9", 41.18, 192.19], ["M9", 41.18, 198.19], ["M9", 45.18, 186.19], ["M9", 45.18, 192.19], ["M9", 45.18, 198.19],
-    ["M9", 83.18, 186.19], ["M9", 83.18, 192.19], ["M9", 83.18, 198.19], ["M9", 87.18, 186.19], ["M9", 87.18, 192.19], ["M9", 87.18, 198.19], ["M9", 91.18, 186.19], ["M9", 91.18, 192.19], ["M9", 91.18, 198.19], ["M9", 95.18, 186.19], ["M9", 95.18, 192.19], ["M9", 95.18, 198.19],
-    ["M9", 133.18, 186.19], ["M9", 133.18, 192.19], ["M9", 133.18, 198.19], ["M9", 137.18, 186.19], ["M9", 137.18, 192.19], ["M9", 137.18, 198.19], ["M9", 141.18, 186.19], ["M9", 141.18, 192.19], ["M9", 141.18, 198.19], ["M9", 145.18, 186.19], ["M9", 145.18, 192.19], ["M9", 145.18, 198.19],
-    ["M9", 33.18, 236.19], ["M9", 33.18, 242.19], ["M9", 33.18, 248.19], ["M9", 37.18, 236.19], ["M9", 37.18, 242.19], ["M9", 37.18, 248.19], ["M9", 41.18, 236.19], ["M9", 41.18, 242.19], ["M9", 41.18, 248.19], ["M9", 45.18, 236.19], ["M9", 45.18, 242.19], ["M9", 45.18, 248.19],
-    ["M9", 83.18, 236.19], ["M9", 83.18, 242.19], ["M9", 83.18, 248.19], ["M9", 87.18, 236.19], ["M9", 87.18, 242.19], ["M9", 87.18, 248.19], ["M9", 91.18, 236.19], ["M9", 91.18, 242.19], ["M9", 91.18, 248.19], ["M9", 95.18, 236.19], ["M9", 95.18, 242.19], ["M9", 95.18, 248.19],
-    ["M9", 133.18, 236.19], ["M9", 133.18, 242.19], ["M9", 133.18, 248.19], ["M9", 137.18, 236.19], ["M9", 137.18, 242.19], ["M9", 137.18, 248.19], ["M9", 141.18, 236.19], ["M9", 141.18, 242.19], ["M9", 141.18, 248.19], ["M9", 145.18, 236.19], ["M9", 145.18, 242.19], ["M9", 145.18, 248.19],
-    ["M9", 33.18, 286.19], ["M9", 33.18, 292.19], ["M9", 33.18, 298.19], ["M9", 37.18, 286.19], ["M9", 37.18, 292.19], ["M9", 37.18, 298.19], ["M9", 41.18, 286.19], ["M9", 41.18, 292.19], ["M9", 41.18, 298.19], ["M9", 45.18, 286.19], ["M9", 45.18, 292.19], ["M9", 45.18, 298.19],
-    ["M9", 83.18, 286.19], ["M9", 83.18, 292.19], ["M9", 83.18, 298.19], ["M9", 87.18, 286.19], ["M9", 87.18, 292.19], ["M9", 87.18, 298.19], ["M9", 91.18, 286.19], ["M9", 91.18, 292.19], ["M9", 91.18, 298.19], ["M9", 95.18, 286.19], ["M9", 95.18, 292.19], ["M9", 95.18, 298.19],
-    ["M9", 133.18, 286.19], ["M9", 133.18, 292.19], ["M9", 133.18, 298.19], ["M9", 137.18, 286.19], ["M9", 137.18, 292.19], ["M9", 137.18, 298.19], ["M9", 141.18, 286.19], ["M9", 141.18, 292.19], ["M9", 141.18, 298.19], ["M9", 145.18, 286.19], ["M9", 145.18, 292.19], ["M9", 145.18, 298.19],
-    ["M9", 33.18, 336.19], ["M9", 33.18, 342.19], ["M9", 33.18, 348.19], ["M9", 37.18, 336.19], ["M9", 37.18, 342.19], ["M9", 37.18, 348.19], ["M9", 41.18, 336.19], ["M9", 41.18, 342.19], ["M9", 41.18, 348.19], ["M9", 45.18, 336.19], ["M9", 45.18, 342.19], ["M9", 45.18, 348.19],
-    ["M9", 83.18, 336.19], ["M9", 83.18, 342.19], ["M9", 83.18, 348.19], ["M9", 87.18, 336.19], ["M9", 87.18, 342.19], ["M9", 87.18, 348.19], ["M9", 91.18, 336.19], ["M9", 91.18, 342.19], ["M9", 91.18, 348.19], ["M9", 95.18, 336.19], ["M9", 95.18, 342.19], ["M9", 95.18, 348.19],
-    ["M9", 133.18, 336.19], ["M9", 133.18, 342.19], ["M9", 133.18, 348.19], ["M9", 137.18, 336.19], ["M9", 137.18, 342.19], ["M9", 137.18, 348.19], ["M9", 141.18, 336.19], ["M9", 141.18, 342.19], ["M9", 141.18, 348.19], ["M9", 145.18, 336.19], ["M9", 145.18, 342.19], ["M9", 145.18, 348.19],
+    ["M9", 33.18, 28.08], ["M9", 33.18, 34.08], ["M9", 33.18, 40.08], ["M9", 37.18, 28.08], ["M9", 37.18, 34.08], ["M9", 37.18, 40.08], ["M9", 41.18, 28.08], ["M9", 41.18, 34.08], ["M9", 41.18, 40.08], ["M9", 45.18, 28.08], ["M9", 45.18, 34.08], ["M9", 45.18, 40.08],
+    ["M9", 83.18, 28.08], ["M9", 83.18, 34.08], ["M9", 83.18, 40.08], ["M9", 87.18, 28.08], ["M9", 87.18, 34.08], ["M9", 87.18, 40.08], ["M9", 91.18, 28.08], ["M9", 91.18, 34.08], ["M9", 91.18, 40.08], ["M9", 95.18, 28.08], ["M9", 95.18, 34.08], ["M9", 95.18, 40.08],
+    ["M9", 133.18, 28.08], ["M9", 133.18, 34.08], ["M9", 133.18, 40.08], ["M9", 137.18, 28.08], ["M9", 137.18, 34.08], ["M9", 137.18, 40.08], ["M9", 141.18, 28.08], ["M9", 141.18, 34.08], ["M9", 141.18, 40.08], ["M9", 145.18, 28.08], ["M9", 145.18, 34.08], ["M9", 145.18, 40.08],
+    ["M9", 33.18, 78.08], ["M9", 33.18, 84.08], ["M9", 33.18, 90.08], ["M9", 37.18, 78.08], ["M9", 37.18, 84.08], ["M9", 37.18, 90.08], ["M9", 41.18, 78.08], ["M9", 41.18, 84.08], ["M9", 41.18, 90.08], ["M9", 45.18, 78.08], ["M9", 45.18, 84.08], ["M9", 45.18, 90.08],
+    ["M9", 83.18, 78.08], ["M9", 83.18, 84.08], ["M9", 83.18, 90.08], ["M9", 87.18, 78.08], ["M9", 87.18, 84.08], ["M9", 87.18, 90.08], ["M9", 91.18, 78.08], ["M9", 91.18, 84.08], ["M9", 91.18, 90.08], ["M9", 95.18, 78.08], ["M9", 95.18, 84.08], ["M9", 95.18, 90.08],
+    ["M9", 133.18, 78.08], ["M9", 133.18, 84.08], ["M9", 133.18, 90.08], ["M9", 137.18, 78.08], ["M9", 137.18, 84.08], ["M9", 137.18, 90.08], ["M9", 141.18, 78.08], ["M9", 141.18, 84.08], ["M9", 141.18, 90.08], ["M9", 145.18, 78.08], ["M9", 145.18, 84.08], ["M9", 145.18, 90.08],
+    ["M9", 33.18, 128.08], ["M9", 33.18, 134.08], ["M9", 33.18, 140.08], ["M9", 37.18, 128.08], ["M9", 37.18, 134.08], ["M9", 37.18, 140.08], ["M9", 41.18, 128.08], ["M9", 41.18, 134.08], ["M9", 41.18, 140.08], ["M9", 45.18, 128.08], ["M9", 45.18, 134.08], ["M9", 45.18, 140.08],
+    ["M9", 83.18, 128.08], ["M9", 83.18, 134.08], ["M9", 83.18, 140.08], ["M9", 87.18, 128.08], ["M9", 87.18, 134.08], ["M9", 87.18, 140.08], ["M9", 91.18, 128.08], ["M9", 91.18, 134.08], ["M9", 91.18, 140.08], ["M9", 95.18, 128.08], ["M9", 95.18, 134.08], ["M9", 95.18, 140.08],
+    ["M9", 133.18, 128.08], ["M9", 133.18, 134.08], ["M9", 133.18, 140.08], ["M9", 137.18, 128.08], ["M9", 137.18, 134.08], ["M9", 137.18, 140.08], ["M9", 141.18, 128.08], ["M9", 141.18, 134.08], ["M9", 141.18, 140.08], ["M9", 145.18, 128.08], ["M9", 145.18, 134.08], ["M9", 145.18, 140.08],
+    ["M9", 33.18, 178.08], ["M9", 33.18, 184.08], ["M9", 33.18, 190.08], ["M9", 37.18, 178.08], ["M9", 37.18, 184.08], ["M9", 37.18, 190.08], ["M9", 41.18, 178.08], ["M9", 41.18, 184.08], ["M9", 41.18, 190.08], ["M9", 45.18, 178.08], ["M9", 45.18, 184.08], ["M9", 45.18, 190.08],
+    ["M9", 83.18, 178.08], ["M9", 83.18, 184.08], ["M9", 83.18, 190.08], ["M9", 87.18, 178.08], ["M9", 87.18, 184.08], ["M9", 87.18, 190.08], ["M9", 91.18, 178.08], ["M9", 91.18, 184.08], ["M9", 91.18, 190.08], ["M9", 95.18, 178.08], ["M9", 95.18, 184.08], ["M9", 95.18, 190.08],
+    ["M9", 133.18, 178.08], ["M9", 133.18, 184.08], ["M9", 133.18, 190.08], ["M9", 137.18, 178.08], ["M9", 137.18, 184.08], ["M9", 137.18, 190.08], ["M9", 141.18, 178.08], ["M9", 141.18, 184.08], ["M9", 141.18, 190.08], ["M9", 145.18, 178.08], ["M9", 145.18, 184.08], ["M9", 145.18, 190.08],
+    ["M9", 33.18, 228.08], ["M9", 33.18, 234.08], ["M9", 33.18, 240.08], ["M9", 37.18, 228.08], ["M9", 37.18, 234.08], ["M9", 37.18, 240.08], ["M9", 41.18, 228.08], ["M9", 41.18, 234.08], ["M9", 41.18, 240.08], ["M9", 45.18, 228.08], ["M9", 45.18, 234.08], ["M9", 45.18, 240.08],
+    ["M9", 83.18, 228.08], ["M9", 83.18, 234.08], ["M9", 83.18, 240.08], ["M9", 87.18, 228.08], ["M9", 87.18, 234.08], ["M9", 87.18, 240.08], ["M9", 91.18, 228.08], ["M9", 91.18, 234.08], ["M9", 91.18, 240.08], ["M9", 95.18, 228.08], ["M9", 95.18, 234.08], ["M9", 95.18, 240.08],
+    ["M9", 133.18, 228.08], ["M9", 133.18, 234.08], ["M9", 133.18, 240.08], ["M9", 137.18, 228.08], ["M9", 137.18, 234.08], ["M9", 137.18, 240.08], ["M9", 141.18, 228.08], ["M9", 141.18, 234.08], ["M9", 141.18, 240.08], ["M9", 145.18, 228.08], ["M9", 145.18, 234.08], ["M9", 145.18, 240.08],
+    ["M9", 33.18, 278.08], ["M9", 33.18, 284.08], ["M9", 33.18, 290.08], ["M9", 37.18, 278.08], ["M9", 37.18, 284.08], ["M9", 37.18, 290.08], ["M9", 41.18, 278.08], ["M9", 41.18, 284.08], ["M9", 41.18, 290.08], ["M9", 45.18, 278.08], ["M9", 45.18, 284.08], ["M9", 45.18, 290.08],
+    ["M9", 83.18, 278.08], ["M9", 83.18, 284.08], ["M9", 83.18, 290.08], ["M9", 87.18, 278.08], ["M9", 87.18, 284.08], ["M9", 87.18, 290.08], ["M9", 91.18, 278.08], ["M9", 91.18, 284.08], ["M9", 91.18, 290.08], ["M9", 95.18, 278.08], ["M9", 95.18, 284.08], ["M9", 95.18, 290.08],
+    ["M9", 133.18, 278.08], ["M9", 133.18, 284.08], ["M9", 133.18, 290.08], ["M9", 137.18, 278.08], ["M9", 137.18, 284.08], ["M9", 137.18, 290.08], ["M9", 141.18, 278.08], ["M9", 141.18, 284.08], ["M9", 141.18, 290.08], ["M9", 145.18, 278.08], ["M9", 145.18, 284.08], ["M9", 145.18, 290.08],
+    ["M9", 33.18, 328.08], ["M9", 33.18, 334.08], ["M9", 33.18, 340.08], ["M9", 37.18, 328.08], ["M9", 37.18, 334.08], ["M9", 37.18, 340.08], ["M9", 41.18, 328.08], ["M9", 41.18, 334.08], ["M9", 41.18, 340.08], ["M9", 45.18, 328.08], ["M9", 45.18, 334.08], ["M9", 45.18, 340.08],
+    ["M9", 83.18, 328.08], ["M9", 83.18, 334.08], ["M9", 83.18, 340.08], ["M9", 87.18, 328.08], ["M9", 87.18, 334.08], ["M9", 87.18, 340.08], ["M9", 91.18, 328.08], ["M9", 91.18, 334.08], ["M9", 91.18, 340.08], ["M9", 95.18, 328.08], ["M9", 95.18, 334.08], ["M9", 95.18, 340.08],
+    ["M9", 133.18, 328.08], ["M9", 133.18, 334.08], ["M9", 133.18, 340.08], ["M9", 137.18, 328.08], ["M9", 137.18, 334.08], ["M9", 137.18, 340.08], ["M9", 141.18, 328.08], ["M9", 141.18, 334.08], ["M9", 141.18, 340.08], ["M9", 145.18, 328.08], ["M9", 145.18, 334.08], ["M9", 145.18, 340.08],
 ]

@@ -109,6 +109,17 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - \-
      - `hier-checks-1`_
+   * - top-signoff-3
+     - ttr_top
+     - f2a15a7
+     - routed, GDS, sign-off (all items pass; record open)
+     - +18.5
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `top-signoff-3`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -118,3 +129,4 @@ Commits are those of the flow and RTL that the run used.
 .. _tile-signoff-2: tile_signoff_2.rst
 .. _top-signoff-1: top_signoff_1.rst
 .. _hier-checks-1: hier_checks_1.rst
+.. _top-signoff-3: top_signoff_3.rst

@@ -6,7 +6,13 @@ source flow/top_setup.tcl
 
 open_stage 6_scan_stitch
 constrain $func_sdc
+# scan_en stays free for its buffer tree and the hold of the shift paths. Its
+# setup paths count in scan shift alone, at ten times the period: through the
+# tiles' models scan_en reaches scan_out in about 360 ps, and repair at the
+# functional period took such a path for out of reach and stopped early on
+# the rest. The later steps leave it out the same way.
 free_scan_enable
+set_false_path -setup -from [get_ports $scan_enable_port]
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -121,6 +121,51 @@ Commits are those of the flow and RTL that the run used.
      - 55,113 die
      - `top-signoff-3`_
 
+   * - top-signoff-4
+     - ttr_top
+     - f088f39
+     - routed, GDS, sign-off with ``--record`` (all but record pass)
+     - +8.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `top-signoff-4`_
+   * - top-signoff-5
+     - ttr_top
+     - f088f39
+     - the same layout, sign-off: SIGNOFF PASS
+     - +8.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `top-signoff-4`_
+   * - hier-checks-2
+     - flat
+     - f088f39
+     - flat timing and skew of the routed top
+     - +144.0
+     - 0
+     - +11.8 (FF)
+     - \-
+     - \-
+     - \-
+     - `hier-checks-2`_
+   * - make-signoff-1
+     - both
+     - ef70228
+     - ``make signoff`` in a clean checkout: both levels to GDS, same GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `make-signoff-1`_
+
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
@@ -130,3 +175,6 @@ Commits are those of the flow and RTL that the run used.
 .. _top-signoff-1: top_signoff_1.rst
 .. _hier-checks-1: hier_checks_1.rst
 .. _top-signoff-3: top_signoff_3.rst
+.. _top-signoff-4: top_signoff_4.rst
+.. _hier-checks-2: hier_checks_2.rst
+.. _make-signoff-1: make_signoff_1.rst

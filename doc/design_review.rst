@@ -166,3 +166,22 @@ and the case stays open until the first full layout pass.
        idle word.
      - ``packets`` run, idle words before, between and after packets;
        every update in the other runs uses idle words
+
+After the first full layout pass
+--------------------------------
+
+The cases that needed a routed layout have their runs (``runs/runs.rst``):
+
+- R1, R5: the four-state reset simulation, on the RTL and on the netlists,
+  and four random-start resets (make-signoff-1): no control output unknown
+  after reset.
+- R8: the global route of the placed top had 3 overflowing tracks, with its
+  crowded places drawn in ``doc/images/ttr_top_crowding.png``
+  (top-placed-1); the routed top has no routing violation (top-signoff-5).
+- R9: static drop 0.127% in the tile (tile-signoff-2) and 1.64% on VDD and
+  2.05% on VSS at the top, fed at points under the bump pads
+  (top-signoff-5).
+- R12: the scan shift simulation through all 40 chains, each with the
+  polarity that its length gives (make-signoff-1).
+- R13: the top's eight chains hold 575 or 576 cells (top layout check), and
+  the top's own logic has 31,243 routed cells (top-signoff-5).

@@ -9,12 +9,12 @@ checks: scan-sim-tile scan-sim-top fourstate reset-random vt-share
 
 # Inputs from the layout
 # The checks read what the flow has left in build/ and never start it, so a
-# level that has not been built fails here for a missing file. The tile is
+# level that has not been built fails here for a missing file. Each level is
 # taken routed where that netlist exists.
 CHECK_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_DIR)/10_final.v) $(TILE_DIR)/7_placed.v)
 CHECK_TILE_LAYOUT ?= $(firstword $(wildcard $(TILE_DIR)/10_final.def) $(TILE_DIR)/7_placed.def)
-CHECK_TOP_NETLIST ?= $(TOP_DIR)/7_placed.v
-CHECK_TOP_LAYOUT ?= $(TOP_DIR)/7_placed.def
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/10_final.v) $(TOP_DIR)/7_placed.v)
+CHECK_TOP_LAYOUT ?= $(firstword $(wildcard $(TOP_DIR)/10_final.def) $(TOP_DIR)/7_placed.def)
 CHECK_TILE_SCAN_REPORT ?= $(TILE_DIR)/reports/scan_chains.txt
 CHECK_TOP_SCAN_REPORT ?= $(TOP_DIR)/reports/scan_chains.txt
 

@@ -29,5 +29,11 @@ sign-off, top           SIGNOFF OPEN, 29 passed, open: record (no ttr_top row
                         hier-checks-2
 ======================= ======================================================
 
-The scan shift and four-state netlist runs of the top read the placed top's
-netlist (7_placed), not the routed one; the tile's read the routed tile.
+In that run the scan shift and four-state netlist runs of the top read the
+placed top's netlist (7_placed), not the routed one; the tile's read the
+routed tile. From commit 85905f9 on, ``make checks`` reads the routed top where
+it exists. Run so (``make checks`` in the same clean checkout, on the routed
+top of f088f39), every check passed: scan shift through all 4 tile and 40 top
+chains, the four-state reset on the RTL and the routed netlists, four
+random-start resets, and SLVT 5.8% of 14,624 tile cells and 6.3% of 31,243
+top cells.

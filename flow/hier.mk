@@ -1,4 +1,4 @@
-# Checks of ttr_top across its tiles: flat timing of the enable and the broadcast, clock skew
+# Checks of ttr_top across its tiles: flat timing of the whole design, the enable and the broadcast, clock skew
 
 HIER_DIR ?= $(BUILD)/hier
 HIER_MODES = func shift
@@ -45,9 +45,9 @@ define hier_sessions
 	exit $$status
 endef
 
-# Enable and broadcast, flat across all eight tiles
+# The whole design, and the enable and broadcast groups, flat across all eight tiles
 hier-flat:
-	$(call hier_sessions,scripts/flat_timing.tcl,flat_timing,flat timing of the enable and the broadcast (slack in ps))
+	$(call hier_sessions,scripts/flat_timing.tcl,flat_timing,flat timing of the whole design and of the enable and broadcast groups (slack in ps))
 
 # Clock insertion delay and skew through the hierarchy
 hier-skew:

@@ -1,4 +1,4 @@
-# Enable and broadcast paths of ttr_top in flat timing across the eight tiles, one mode and corner a session
+# ttr_top in flat timing across the eight tiles, the whole design and the enable and broadcast groups, one mode and corner a session
 
 source scripts/hier_session.tcl
 
@@ -227,12 +227,30 @@ dict for {name group} $groups {
     }
 }
 
-# The whole design, for context only
+# The whole design
+# Every constrained path of the flat design, tile insides and the top's own
+# logic included, must meet setup and hold at both corners.
 foreach side {max min} {
-    set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
-    set value [expr {$worst eq "" ? "-" : [format %.1f [get_property $worst slack]]}]
-    note "design worst [expr {$side eq "max" ? "setup" : "hold"}] $value ps\
- [expr {$worst eq "" ? "" : "at [get_full_name [$worst pin]]"}] (not judged here)"
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1] {
+        if {[$path_end is_unconstrained]} continue
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} { set worst $path_end }
+    }
+    if {$worst eq ""} {
+        verdict 0 "$check whole_design" "no constrained path"
+        continue
+    }
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -endpoint_path_count 1 -group_path_count $path_limit] {
+        if {![$path_end is_unconstrained] && [get_property $path_end slack] < 0} { incr failing }
+    }
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [$worst pin]]
+    set detail "[format %.1f [get_property $worst slack]] ps, $start -> $end"
+    if {$failing} { append detail ", $failing ends below 0" }
+    verdict [expr {!$failing && [get_property $worst slack] >= 0}] "$check whole_design" $detail
+    lappend path_details "whole_design $check" [list -from [get_property $worst startpoint] -to [$worst pin] -path_delay $side]
 }
 
 # Worst paths in full

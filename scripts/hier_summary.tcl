@@ -11,6 +11,7 @@ set reports [lrange $argv 2 end]
 set sessions {}
 set rows {}
 set values [dict create]
+set paths [dict create]
 set failures {}
 
 foreach report $reports {
@@ -44,6 +45,7 @@ foreach report $reports {
         }
         if {$kind ne "FIGURE"} { incr judged }
         dict set values $item $session $value
+        if {[string match *whole_design $item]} { dict set paths $item $session $detail }
     }
     if {!$judged} { lappend failures "$session: no PASS or FAIL line in $report" }
     if {[regexp {FAIL$} $finished] && ![llength [lsearch -all -regexp $lines {^FAIL }]]} {
@@ -61,6 +63,13 @@ foreach row $rows {
     lappend lines [format "%-${width}s" $row][join $cells ""]
 }
 lappend lines ""
+foreach row $rows {
+    if {![string match *whole_design $row]} continue
+    foreach session $sessions {
+        if {[dict exists $paths $row $session]} { lappend lines "$row, $session: [dict get $paths $row $session]" }
+    }
+}
+if {[llength [dict keys $paths]]} { lappend lines "" }
 foreach failure $failures {
     lappend lines "FAIL $failure"
 }

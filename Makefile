@@ -21,6 +21,7 @@ help:
 	@echo "make top            top from RTL to the placed, scan-stitched database"
 	@echo "make top-final      top through clock tree, routing, fill and GDS"
 	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"
+	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
 	@echo "make test           the CI checks"
 	@echo "make signoff        both levels to GDS, sign-off and own checks"
 	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
@@ -68,16 +69,18 @@ endef
 FORCE:
 
 # Sign-off: both levels from a clean checkout to GDS, the sign-off command on
-# each, and the own checks. Every step runs, and the target fails at the end
-# if any of them failed.
+# each at the release bars, and the own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
-	signoff run signoff/ttr_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/ttr_tile.toml || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
-	signoff run signoff/ttr_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/ttr_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim || status=1; \
 	exit $$status
 
 # CI: sign-off's function checks of the top (the bench with the tile where it

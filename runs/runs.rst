@@ -166,6 +166,29 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - `make-signoff-1`_
 
+   * - hier-checks-3
+     - flat
+     - 41cf804 (scripts), f088f39 (layout)
+     - flat timing of the whole design, judged
+     - +6.7
+     - 0
+     - +4.3 (FF)
+     - \-
+     - \-
+     - \-
+     - `hier-checks-3`_
+   * - chip-gatesim-1
+     - both
+     - 2f6ff32 (target), f088f39 (layout)
+     - every bench run on the routed chip netlist: 7 of 7 pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `chip-gatesim-1`_
+
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
@@ -178,3 +201,5 @@ Commits are those of the flow and RTL that the run used.
 .. _top-signoff-4: top_signoff_4.rst
 .. _hier-checks-2: hier_checks_2.rst
 .. _make-signoff-1: make_signoff_1.rst
+.. _hier-checks-3: hier_checks_3.rst
+.. _chip-gatesim-1: chip_gatesim_1.rst

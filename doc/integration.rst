@@ -1,59 +1,306 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Olivine-TTR and for the teams
-that drive its link and read its trigger output.
+``ttr_top`` is a hard block of 153.36 by 359.37 um in ASAP7 with one clock,
+``clk``, timed at 0.891 ns (1.122 GHz) in the ``func`` mode and at 10 ns in
+the ``shift`` mode. It routes its signals on M2 to M7 and is supplied through
+bump pads on M9, with M8 and M9 carrying power only. Inside are eight
+instances of the hardened tile ``ttr_tile`` and four ``fakeram7_64x256``
+SRAMs. These notes are for the chip team that places the block and for the
+teams that drive its link and read its trigger output.
 
-Link sender
------------
+Pins and budgets
+----------------
 
-The sender drives ``link_data``, ``link_gap`` and ``link_enable`` from the
-crossing sequencer, 450 ps after the clock edge at most for the controls and
-400 ps for the data. The rules that the block relies on are in the interface
-page. The ones most easily missed are these:
+The pins are those of the routed layout of flow commit f088f39, which
+top-signoff-5 signed off. A budget is the maximum input or output delay in
+the SDC, the share of the period that lies outside the block, and every
+minimum is 0. The delays count from the clock as it reaches the block's
+registers (the register nearest the mean arrival, 357.0 ps after the
+``clk`` pin at SS), not from the pin. Sign-off drove every input, ``clk``
+included, from a ``BUFx2_ASAP7_75t_R`` and loaded every output with 10 fF.
 
-- every gap must end with at least one idle (all-zero) word, or the update in
-  that gap is lost;
-- after a commit, the rest of the gap must be idle, and the next update starts
-  in the next gap;
-- after reset, all 97 table rows must be written and committed before the
-  block returns results.
+================ ==== ===== ===== ================= =======================
+Port             Bits Edge  Layer Position (um)     Budget in ``func`` (ps)
+================ ==== ===== ===== ================= =======================
+``link_data``    960  south M5    x 1.74 to 151.74  input, 400
+``link_enable``  1    west  M4    y 6.11            input, 450
+``link_gap``     1    west  M4    y 8.12            input, 450
+``rst_n``        1    west  M4    y 10.09           input, 450
+``clk``          1    west  M4    y 185.24          clock
+``scan_en``      1    west  M4    y 96.49           input, 267.3
+``scan_in``      40   west  M4    y 96.59 to 273.90 input, 267.3
+``scan_out``     40   west  M4    y 96.73 to 274.04 output, 267.3
+``trig_data``    160  north M5    x 42.59 to 110.75 output, 360
+``VDD``, ``VSS`` \-   top   M9    bump pads         \-
+================ ==== ===== ===== ================= =======================
 
-Table SRAM
-----------
+``link_data`` spreads over the whole width of the south edge, beside the
+link register in the feeder strip.
+``link_enable``, ``link_gap`` and ``rst_n`` enter at the west end of the
+feeder strip, next to the link register's clock gates. Each ``scan_in[n]``
+stands beside its ``scan_out[n]``. ``trig_data`` leaves over the spine at
+the north edge. In ``shift`` every port has 30% of the 10 ns period,
+3,000 ps.
 
-The table store is built for ``fakeram7_64x256``. A drawer's row is read once
-and can wait several disabled cycles before it is registered, so the macro
-must hold ``rd_out`` while ``ce_in`` is low and during a write, as compiled
-SRAMs do. A memory that lets its output drift in that time corrupts the eight
-towers of the last drawer of every crossing. The simulation model in
-``rtl/models`` behaves this way, and every gate-level run uses it.
+The tile has budgets of its own, which its timing models carry. The top
+drives every tile port, so they concern only whoever times or checks the
+tile alone. All tile pins are on its east edge, which faces the spine (the
+east column is mirrored). The table is for an unmirrored tile of 40.5 by
+81.0 um, from the routed tile that tile-signoff-2 signed off. Its budgets
+are the top's share of the period, counted the same way from the tile's own
+mean clock arrival. ``drawer_data[63:40]`` carries no field and is not read.
 
-The kit ships one Liberty view of the macro, with no slow or fast corner.
-Timing figures that involve the SRAM pins therefore rest on a typical-only
-model, which sign-off derates by 10%, and are estimates.
+================ ==== ====== ====================== =======================
+Tile port        Bits Layers y (um)                 Budget in ``func`` (ps)
+================ ==== ====== ====================== =======================
+``tower_data``   120  M4, M6 1.02 to 12.06          input, 534.6 (60%)
+``gain_data``    60   M4, M6 12.64 to 18.13         input, 534.6
+``offset_data``  24   M4, M6 18.73 to 20.88         input, 534.6
+``walk_break``   180  M4, M6 21.47 to 38.08         input, 534.6
+``scan_in``      4    M4, M6 38.60 to 39.76         input, 267.3 (30%)
+``scan_en``      1    M4     40.14                  input, 267.3
+``clk``          1    M6     40.53                  clock
+``pipe_enable``  1    M4     40.91                  input, 356.4 (40%)
+``scan_out``     4    M4, M6 41.30 to 42.44         output, 267.3
+``walk_data``    256  M4, M6 42.92 to 70.03         input, 534.6
+``drawer_data``  64   M4, M6 70.67 to 77.39         input, 534.6
+``result_data``  20   M4, M6 77.96 to 80.02         output, 623.7 (70%)
+``VDD``, ``VSS`` \-   M6     straps across the tile \-
+================ ==== ====== ====================== =======================
 
-Tile views
-----------
+Clock
+-----
 
-``make tile-views`` writes the tile's abstract and its timing models at the
-SS, TT and FF corners into ``build/ttr_tile/views``. Each model is written in
-a session of its own with only its corner loaded, and from constraints without
-a driving cell on the clock, so that the fast model keeps the fast
-clock-to-output delay. The top uses these views as written.
+``clk`` enters on M4 at the west edge, in the channel between tile rows 1
+and 2, which leads straight to the spine's centre where the clock trunk
+starts. There is no other clock and no clock-domain crossing. The SDC allows
+27 ps of setup and 8 ps of hold uncertainty and derates cells and wires by
+5% early and late. It sets no slew limit on the clock path. Figures are in
+ps.
+
+============================================= ===== ===== ===== ==============
+Figure                                        SS    TT    FF    Run
+============================================= ===== ===== ===== ==============
+insertion delay, ``clk`` pin to mean register 357.0 264.9 211.8 top-signoff-5
+port skew (limit 44.6)                        13.0  9.9   8.4   top-signoff-5
+clock pin slew (sign-off limit 60)            \-    41.5  \-    top-signoff-5
+insertion delay into tile registers, lowest   338.9 \-    201.3 hier-checks-2
+insertion delay into tile registers, highest  363.5 \-    222.9 hier-checks-2
+skew through the hierarchy (limit 100)        36.3  \-    33.4  hier-checks-2
+tile alone, ``clk`` pin to mean register      169.6 123.7 97.7  tile-signoff-2
+============================================= ===== ===== ===== ==============
+
+Sign-off measured 25.6 ps of skew over the top's 4,618 clock pins (its
+registers and the clock pins of the tiles and SRAMs) and 11.8 ps over the
+tile's registers (top-signoff-5, tile-signoff-2). Skew through the
+hierarchy takes every register of the top and of all eight tiles and the
+SRAM clock pins together. Tiles 1 and 3, in the west column, are the latest,
+about 6 ps after the top's mean (hier-checks-2).
 
 Power
 -----
 
-The tile's supply pins are its M6 straps. The top joins them from its M8
-straps through via stacks and is fed from bump pads on M9. The top's share of
-the static drop is 2.5% of the supply and the tile's 0.5%.
+The block is fed from bump pads on M9, 16 um wide on a 50 um grid for each
+rail. The VDD and VSS pads are offset by 25 um in both directions, and their
+rows start at the south edge over the feeder strip. Each pad lies over a
+group of four M9 straps, 1.6 um wide on a 4 um pitch, which run the full
+height of the block. Below them, M8 straps of 0.288 um run east to west
+every 2.7 um for each rail, twice as dense as the tiles' straps, and M7
+straps of 0.544 um every 5.4 um join M8 to the M6 straps of the top's logic
+and of the tiles.
+A tile's supply pins are its own M6 straps, 0.288 um wide, one VDD and one
+VSS strap every 5.4 um, 15 of each. The pads below are those of the routed
+layout of flow commit f088f39.
+
+======= ==================== ======================== ====
+Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
+======= ==================== ======================== ====
+``VDD`` 14.18, 64.18, 114.18 9.08 + 50 n, n = 0 to 6  21
+``VSS`` 39.18, 89.18, 139.18 34.08 + 50 n, n = 0 to 6 21
+======= ==================== ======================== ====
+
+Each rail may drop 3% in all, 2.5% in the top and 0.5% in a tile. The drop
+analysis took each pad as an ideal source at 12 points, three along each of
+its straps, 252 points for each rail (``signoff/ttr_top.toml``). The figures
+are from top-signoff-5 and tile-signoff-2.
+
+=================================== =============== ================ ===================
+Figure                              Top             Tile             Limit
+=================================== =============== ================ ===================
+power at TT, ``workload`` bench run 127.1 mW        8.88 mW          \-
+leakage at TT                       0.56 mW         0.018 mW         \-
+static drop on VDD                  1.64% (11.5 mV) 0.122% (0.85 mV) 2.5% top, 0.5% tile
+static drop on VSS                  2.05% (14.3 mV) 0.127% (0.89 mV) 2.5% top, 0.5% tile
+=================================== =============== ================ ===================
+
+The top's power takes each tile from its own run. The SRAMs' power is only
+what their typical Liberty view gives and the 4 mW that the sign-off
+configuration sets for each, so their share is an estimate (see
+`Table SRAM`_). Both
+rails drop most at the north side of the feeder strip, about 14.5 um from
+the south edge.
+
+Link sender and reset
+---------------------
+
+The sender drives ``link_data``, ``link_gap`` and ``link_enable`` from the
+crossing sequencer, at most 450 ps after the clock edge for the controls and
+400 ps for the data. The rules that the block relies on are in the
+interface page (Olivine-TTR interface, Configuration). These are the ones
+most easily missed:
+
+- Every gap must end with at least one idle (all-zero) word, or the update
+  in that gap is lost.
+- After a commit, the rest of the gap must be idle, and the next update
+  starts in the next gap.
+- After reset, all 97 table rows must be written and committed before the
+  block returns results.
+
+``rst_n`` is synchronous and active low, and it is sampled on every edge
+whatever ``link_enable`` does. One cycle low is enough. Two cycles after
+``rst_n`` first goes low, ``trig_data`` shows the empty result for every
+tower (Olivine-TTR interface, Reset and ready).
 
 Scan
 ----
 
-The chip has 40 scan chains. Chains 4k to 4k+3 run through tile k on its own
-ports, and chains 32 to 39 hold the top's own registers. Each chain inverts
-when its length is odd, and the scan report of each level lists the lengths.
-``scan_en`` must be 0 in functional operation, which also makes every
-``scan_out`` read 0.
+The block has 40 scan chains, and every flip-flop is on one. Chains 4k to
+4k+3 run through tile k on its own ports, and chains 32 to 39 hold the top's
+own registers. Each scan cell inverts, so a chain of odd length inverts its
+data. ``scan_en`` must be 0 in functional operation, which also makes every
+``scan_out`` read 0. In ``shift`` the chains shift at up to 100 MHz.
+
+================== ====== ============ =================
+Chains             Length Parity       Registers
+================== ====== ============ =================
+4k, k = 0 to 7     595    odd, inverts chain 0 of tile k
+4k+1               596    even, true   chain 1 of tile k
+4k+2               595    odd, inverts chain 2 of tile k
+4k+3               596    even, true   chain 3 of tile k
+32 and 36          575    odd, inverts the top
+33 to 35, 37 to 39 576    even, true   the top
+================== ====== ============ =================
+
+The lengths are those of the scan reports of the routed top (flow commit
+f088f39) and of the routed tile that tile-signoff-2 signed off. The tile has
+2,382 scan cells and the top 4,606 of its own, 23,662 in all. The checks run
+after make-signoff-1 (commit 85905f9) shifted every chain on the routed
+netlists, each with the parity that its length gives.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels into ``build/views``, each
+made from the routed database of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - View
+     - Corners or modes
+     - How it is made
+   * - GDS
+     - \-
+     - The routed layout merged with the kit's cell GDS. The top's GDS
+       holds the tile's, and the SRAM is an empty cell.
+   * - LEF abstract
+     - \-
+     - The pins and supply straps of the routed layout, with every layer
+       that the level uses blocked over its outline.
+   * - Liberty model
+     - SS, TT, FF
+     - A session of its own for each corner, with only that corner's
+       libraries and extracted wires loaded, from an SDC that puts no
+       driving cell on the clock.
+   * - netlist
+     - \-
+     - The routed netlist, once with the physical cells and once
+       without them.
+   * - SPEF
+     - SS, TT, FF
+     - Extracted from the routed layout.
+   * - SDC
+     - ``func``, ``shift``
+     - The constraints of each mode.
+
+Each model is written in a session of its own because, with several corners
+loaded, every model would get the slow corner's clock-to-output times. A
+driving cell on the clock would be counted into every arc of the model, so
+the models' SDC leaves it out, and whoever uses a model applies the real
+clock driver. The kit's extraction rules have a single corner, so the three
+SPEF files carry the same wire parasitics (138.2 pF of wire capacitance at
+the top for every corner in top-signoff-5) and differ only in the cell
+corner they go with.
+
+``make views-check`` loads every view back. For each level it then times the
+SS model and the routed netlist with its SS parasitics under the same
+constraints and compares the two.
+
+Table SRAM
+----------
+
+The table store is built for ``fakeram7_64x256``. A drawer's row is read
+once and can wait several disabled cycles before it is registered, so the
+macro must hold ``rd_out`` while ``ce_in`` is low and during a write, as
+compiled SRAMs do. A memory that lets its output drift in that time corrupts
+the eight towers of the last drawer of every crossing. The simulation model
+in ``rtl/models`` behaves this way, and every gate-level run uses it.
+
+The kit ships one Liberty view of the macro, at 0.7 V and 25 C, with no slow
+or fast corner and no layout. Sign-off and our flat runs derate its arcs by
+10% early and late, where every other cell takes 5%. Every figure that
+involves an SRAM pin rests on this view and is an estimate. These are the
+ones that matter most:
+
+- The top's worst setup path, +8.8 ps at SS (top-signoff-5), runs from
+  ``u_feeder.g_tower[1].tower_s1[63]`` to ``u_walk.u_macro/wd_in[183]``,
+  the write data that the feeder drives into the walk SRAM.
+- The enable reaches ``ce_in`` with +316.9 ps of setup at SS and +34.0 ps
+  of hold at FF (hier-checks-3).
+- The read data is registered at stage 3 on the SRAM's clock-to-output
+  time.
+- Power and drop count 4 mW for each SRAM.
+
+A compiled memory in its place needs its own slow and fast views, and the
+top must be timed again on them.
+
+What sign-off did not cover
+---------------------------
+
+Both levels pass sign-off (tile-signoff-2, top-signoff-5). These parts of
+the hand-off were not checked there, or only in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - What was checked, and what was not
+   * - DRC
+     - The deck ran 258 rules on 116 of the top's 576 windows and on 36 of
+       the tile's 45. At the top, 77,790 markers in 16 rules that the kit's
+       stock blocks also break were not judged.
+   * - SRAM layout
+     - The kit has none. The GDS holds an empty cell, and DRC and LVS took
+       the macro as its LEF pins.
+   * - LVS
+     - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
+       cells' pins, and no device was extracted. Inside the top the tile was
+       traced to its pins only.
+   * - equivalence
+     - Proved with ``scan_en`` = 0 only, and without ``scan_out``. Against
+       the RTL, 462 of the top's 20,726 compare points and 293 of the tile's
+       7,166 rest on 20,000 random cycles.
+   * - gate-level simulation
+     - The bench ran on the synthesized and routed netlists of both
+       levels. A run on the chip netlist is being added.
+   * - top timing
+     - Sign-off timed the top by the tile's timing models. Flat timing
+       across the tiles was run by our own checks (hier-checks-3).
+   * - power and drop
+     - Activity comes from a run without cell delays, so glitch power is
+       left out. The drop is static, from ideal sources at the pads.
+   * - antenna
+     - The kit has no antenna rules.

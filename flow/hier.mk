@@ -52,3 +52,22 @@ hier-flat:
 # Clock insertion delay and skew through the hierarchy
 hier-skew:
 	$(call hier_sessions,scripts/hier_skew.tcl,hier_skew,clock skew through the hierarchy (ps))
+
+# Cells, area and wire of the registered enable and the table broadcast, on
+# the routed database of each level
+HIER_COST_TOP_DB ?= $(TOP_DIR)/10_final.odb
+HIER_COST_TILE_DB ?= $(TILE_DIR)/10_final.odb
+
+.PHONY: hier-cost
+
+hier-cost:
+	@mkdir -p $(HIER_DIR)/reports $(HIER_DIR)/logs
+	@for file in $(HIER_COST_TOP_DB) $(HIER_COST_TILE_DB); do \
+	  test -f $$file || { echo "FAIL $@: missing $$file"; exit 1; }; \
+	done
+	COST_LEVEL=top COST_DB=$(HIER_COST_TOP_DB) COST_REPORT=$(HIER_DIR)/reports/enable_cost_top.txt \
+	  $(call layout,scripts/enable_broadcast_cost.tcl,$(HIER_DIR)/logs/enable_cost_top.log)
+	COST_LEVEL=tile COST_DB=$(HIER_COST_TILE_DB) COST_REPORT=$(HIER_DIR)/reports/enable_cost_tile.txt \
+	  $(call layout,scripts/enable_broadcast_cost.tcl,$(HIER_DIR)/logs/enable_cost_tile.log)
+	@sed -n '/^totals/,$$p' $(HIER_DIR)/reports/enable_cost_top.txt
+	@tail -1 $(HIER_DIR)/reports/enable_cost_tile.txt

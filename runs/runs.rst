@@ -165,7 +165,17 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - \-
      - `make-signoff-1`_
-
+   * - enable-cost-1
+     - both
+     - f088f39
+     - cells, area and wire of the enable and the table broadcast
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `enable-cost-1`_
    * - hier-checks-3
      - flat
      - 41cf804 (scripts), f088f39 (layout)
@@ -203,3 +213,4 @@ Commits are those of the flow and RTL that the run used.
 .. _make-signoff-1: make_signoff_1.rst
 .. _hier-checks-3: hier_checks_3.rst
 .. _chip-gatesim-1: chip_gatesim_1.rst
+.. _enable-cost-1: enable_cost_1.rst

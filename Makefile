@@ -20,10 +20,12 @@ help:
 	@echo "make tile-final     tile through clock tree, routing, fill and GDS"
 	@echo "make top            top from RTL to the placed, scan-stitched database"
 	@echo "make top-final      top through clock tree, routing, fill and GDS"
+	@echo "make views          hand-off views of both levels in build/views, and their check"
+	@echo "make views-check    read-back check of build/views, into build/views/check.txt"
 	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
 	@echo "make test           the CI checks"
-	@echo "make signoff        both levels to GDS, sign-off and own checks"
+	@echo "make signoff        both levels to GDS, sign-off, own checks and views"
 	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
 
 # PDK
@@ -69,8 +71,9 @@ endef
 FORCE:
 
 # Sign-off: both levels from a clean checkout to GDS, the sign-off command on
-# each at the release bars, and the own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# each at the release bars, the own checks, and the hand-off views with their
+# read-back check. Every step runs, and the target fails at the end if any of
+# them failed.
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff
@@ -81,6 +84,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # CI: sign-off's function checks of the top (the bench with the tile where it
@@ -106,3 +110,4 @@ include flow/top.mk
 include flow/checks.mk
 include flow/hier.mk
 include flow/gatesim.mk
+include flow/views.mk

@@ -191,52 +191,107 @@ netlists, each with the parity that its length gives.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels into ``build/views``, each
-made from the routed database of its level.
+``make views`` collects the views of both levels in ``build/views``, taken
+from the signed-off databases ``build/ttr_tile/10_final.odb`` and
+``build/ttr_top/10_final.odb``. ``manifest.txt`` lists every file with its
+size, SHA-256 hash and a short description. Make rebuilds the folder, so it is
+never committed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 70
+=============== ============================== ==============================
+View            Tile                           Top
+=============== ============================== ==============================
+GDS             ``ttr_tile.gds``               ``ttr_top.gds``, with the
+                                               tile's GDS merged
+Abstract        ``ttr_tile.lef``               ``ttr_top.lef``
+Timing models   ``ttr_tile_{ss,tt,ff}.lib``    ``ttr_top_{ss,tt,ff}.lib``
+Parasitics      ``ttr_tile_{ss,tt,ff}.spef``   ``ttr_top_{ss,tt,ff}.spef``
+Netlists        ``ttr_tile.v``,                ``ttr_top.v``,
+                ``ttr_tile_physical.v``        ``ttr_top_physical.v``
+Constraints     ``ttr_tile_{func,shift}.sdc``  ``ttr_top_{func,shift}.sdc``
+=============== ============================== ==============================
 
-   * - View
-     - Corners or modes
-     - How it is made
-   * - GDS
-     - \-
-     - The routed layout merged with the kit's cell GDS. The top's GDS
-       holds the tile's, and the SRAM is an empty cell.
-   * - LEF abstract
-     - \-
-     - The pins and supply straps of the routed layout, with every layer
-       that the level uses blocked over its outline.
-   * - Liberty model
-     - SS, TT, FF
-     - A session of its own for each corner, with only that corner's
-       libraries and extracted wires loaded, from an SDC that puts no
-       driving cell on the clock.
-   * - netlist
-     - \-
-     - The routed netlist, once with the physical cells and once
-       without them.
-   * - SPEF
-     - SS, TT, FF
-     - Extracted from the routed layout.
-   * - SDC
-     - ``func``, ``shift``
-     - The constraints of each mode.
+The top's GDS is the one that sign-off reads, and the SRAM stays an empty
+cell in it because the kit ships no layout for the macro. Each abstract
+blocks every layer that its level uses over the whole outline (M1 to M6 for
+the tile, M1 to M9 for the top), and its signal pins lie on the die edge. The
+supply pins are the tile's M6 straps and the top's M9 straps.
 
-Each model is written in a session of its own because, with several corners
-loaded, every model would get the slow corner's clock-to-output times. A
-driving cell on the clock would be counted into every arc of the model, so
-the models' SDC leaves it out, and whoever uses a model applies the real
-clock driver. The kit's extraction rules have a single corner, so the three
-SPEF files carry the same wire parasitics (138.2 pF of wire capacitance at
-the top for every corner in top-signoff-5) and differ only in the cell
-corner they go with.
+The top's models are written like the tile's, each in a session of its own
+with one corner loaded. The top links the tile by the tile's model of the
+same corner and the SRAM by its typical view, derated by 10%. The
+constraints for the models are in ``constraints/ttr_top_model.sdc``, which is
+the functional SDC without the clock's outside driver and the clock
+uncertainty, and with ``scan_en`` left free so that the models keep the scan
+paths. The plain netlists leave out fill and tap cells, and the physical ones
+hold them with their supply connections. The platform has one set of
+extraction rules, so the three SPEF files of a level carry the same
+parasitics, apart from the last digits, which differ between extraction runs.
+The SDC views are the files of ``constraints/`` as the timer holds
+them on the routed layout. Their port budgets name the register nearest to
+the mean clock arrival, so they read only with the routed netlist.
 
-``make views-check`` loads every view back. For each level it then times the
-SS model and the routed netlist with its SS parasitics under the same
-constraints and compares the two.
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back and writes one PASS or FAIL line
+for each item into ``build/views/check.txt``, with a verdict at the end.
+``make views`` runs it last. The check never starts the flow. It covers:
+
+- every file of the manifest, present, not empty, and with its size and hash;
+- each GDS read by KLayout, its top cell within the abstract's outline, and
+  the top holding 8 tiles and 4 SRAMs;
+- each LEF and Liberty file read by the layout tool, the pins of every model
+  equal to those of its abstract, the signal pins on the edge and an
+  obstruction on every used layer;
+- each netlist linked against the kit's cells, the SRAM and, for the top, the
+  tile's views, with a Liberty cell for every instance but the physical ones;
+- each SPEF read onto its netlist, with every driver that has a load
+  annotated, and each SDC view read onto its netlist;
+- each level's SS and FF models timed in place of its netlist under the
+  level's functional SDC, port by port.
+
+For the last item the model sits in a wrapper with the level's ports, and the
+netlist is timed with its parasitics of the same corner. Both sides count the
+port budgets from the clock edge at the ``clk`` port, because the wrapper has
+no registers to take a mean arrival from. A port fails where the model's
+setup or hold slack is better than the netlist's by more than 2 ps. At ports
+whose net inside the level is below 5 fF, the difference stayed within 0.9 ps,
+which we take to be the interpolation error of the models' tables.
+
+============ ====== ======= ============================ ============================
+Level        Corner Ends    Worst setup optimism (ps)    Worst hold optimism (ps)
+============ ====== ======= ============================ ============================
+``ttr_tile`` SS     1410    0.1 (``pipe_enable``)        0.1 (``result_data[1]``)
+``ttr_tile`` FF     1410    0.1                          0.2 (``result_data[16]``)
+``ttr_top``  SS     2390    0.1 (``trig_data[139]``)     15.3 (``link_data[10]``)
+``ttr_top``  FF     2390    0.0                          9.1 (``link_data[10]``)
+============ ====== ======= ============================ ============================
+
+The top fails at 308 hold ends at SS and 357 at FF, all of them ``link_data``
+inputs. These pins lie on the south edge and reach the feeder through long
+nets, up to 22 fF. The model gives each input its net as one lumped
+capacitance, so the outside driver is timed against the whole load and
+becomes slower than against the routed net, whose resistance hides part of
+it. In the model the data then arrives later, which makes hold look better
+and setup worse. The hold optimism grows with the pin's capacitance:
+
+=========== ====== =========== ============ =========== ============
+Pin load    Inputs SS median   SS worst     FF median   FF worst
+=========== ====== =========== ============ =========== ============
+under 5 fF  355    0.1         0.7          0.2         0.9
+5 to 10 fF  382    1.0         4.2          1.2         3.8
+10 to 15 fF 197    3.1         7.7          3.4         6.3
+15 to 20 fF 68     6.3         11.8         5.9         8.1
+over 20 fF  1      15.3        15.3         9.1         9.1
+=========== ====== =========== ============ =========== ============
+
+The bands sort the pins by their load in the SS model. The error depends on
+the outside driver. With an ideal 100 ps ramp at every input in place of the
+``BUFx2`` driver, the SS comparison turned around: hold agreed within 0.3 ps,
+and setup at the same pins was up to 9.9 ps optimistic (``link_data[10]``). A ``link_data`` slack taken from the top's
+model can therefore be up to 15 ps better than the routed top gives, and the
+chip team must time these inputs with that margin or on the top's netlist and
+SPEF.
 
 Table SRAM
 ----------
@@ -294,8 +349,10 @@ the hand-off were not checked there, or only in part.
        the RTL, 462 of the top's 20,726 compare points and 293 of the tile's
        7,166 rest on 20,000 random cycles.
    * - gate-level simulation
-     - The bench ran on the synthesized and routed netlists of both
-       levels. A run on the chip netlist is being added.
+     - Sign-off ran the bench on the synthesized and routed netlists of
+       each level. Our own run (chip-gatesim-1) ran every bench run on the
+       routed top with the routed tile in all eight instances, without
+       cell or wire delays.
    * - top timing
      - Sign-off timed the top by the tile's timing models. Flat timing
        across the tiles was run by our own checks (hier-checks-3).

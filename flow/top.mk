@@ -2,7 +2,8 @@
 
 TOP_DIR = $(BUILD)/ttr_top
 TOP_RTL ?= $(sort $(wildcard rtl/ttr_*.v))
-TOP_CONSTRAINTS = $(wildcard constraints/ttr_top_*.sdc)
+# The model's SDC serves the views alone, so it leaves the layout steps' stamps alone.
+TOP_CONSTRAINTS = $(filter-out constraints/ttr_top_model.sdc,$(wildcard constraints/ttr_top_*.sdc))
 TOP_HOOKS = $(FLOW_HOOKS) tools/top_layout_hooks.tcl
 TOP_SETUP = flow/top_settings.tcl flow/top_setup.tcl $(TOP_HOOKS)
 TOP_STAMP = $(TOOL_VERSIONS) $(PLATFORM_DIR) $(LIBS_SS) $(DONT_USE_CELLS)

@@ -1,6 +1,9 @@
 # laypnr's repair of the routed top on extracted wires, after the detailed route
 # Its routing is held to 20 minutes in all, because rounds that do not close the
-# route at the feeder corners each took five minutes or more.
-repair_routed_timing -setup_margin 5 -hold_margin 4 -hold_args {-hold_missed_only} \
+# route at the feeder corners each took five minutes or more. The margins of
+# 15 ps setup and 10 ps hold leave room for the rounds that mend slew limits,
+# which spent setup down to the margin, and for sign-off's extraction, which
+# read hold 2 ps below this repair's.
+repair_routed_timing -setup_margin 15 -hold_margin 10 -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_time_limit 1200}

@@ -18,6 +18,49 @@ estimate_parasitics -placement
 
 # Buffers at the ports, then slew, load and fanout
 buffer_ports
+
+# Input buffers at their pins
+# The top's timing model lumps each input's net into the pin's capacitance, so
+# a long net between pin and buffer times the outside driver slower in the
+# model than in the layout, and the model's hold at the port turns optimistic
+# (by up to 15 ps on link_data with buffers some 26 um in). Each input buffer
+# is moved onto its pin and locked there, and repair leaves it alone.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pinned_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in [list clk $scan_enable_port]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match input* [$buffer getName]]} continue
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend pinned_buffers $buffer
+
+    # A buffer on a pin inside a register region joins that region, which
+    # other cells may not enter.
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach region_box [$region getBoundaries] {
+            if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
+                $group addInst $buffer
+            }
+        }
+    }
+}
+detailed_placement
+foreach buffer $pinned_buffers {
+    $buffer setPlacementStatus LOCKED
+    set_dont_touch [get_cells [$buffer getName]]
+}
+puts "input buffers locked at their pins: [llength $pinned_buffers]"
+
 repair_design
 detailed_placement
 

@@ -25,8 +25,14 @@ buffer_ports
 # model than in the layout, and the model's hold at the port turns optimistic
 # (by up to 15 ps on link_data with buffers some 26 um in). Each input buffer
 # is moved onto its pin and locked there, and repair leaves it alone.
+# The south edge holds 960 link inputs 0.16 um apart, whose buffers would fill
+# its two lowest rows. East of the last M5 strap the rails of those rows are
+# fed from one end alone, and the buffers there dropped 17.7 mV at sign-off,
+# over the top's 2.5%. The buffers of the south edge therefore go to the
+# lowest eight rows in turn.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set south_rows 8
 set pinned_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in [list clk $scan_enable_port]} continue
@@ -38,6 +44,9 @@ foreach bterm [$block getBTerms] {
     set master [$buffer getMaster]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    if {$y == [$core yMin]} {
+        set y [expr {$y + ([llength $pinned_buffers] % $south_rows) * [$master getHeight]}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend pinned_buffers $buffer

@@ -199,6 +199,40 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - `chip-gatesim-1`_
 
+   * - top-margins-a
+     - ttr_top
+     - 85d557f
+     - routed, GDS: routed repair at 15 ps setup, 10 ps hold
+     - +19.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - \-
+     - 55,113 die
+     - `top-margins`_
+   * - top-margins-b
+     - ttr_top
+     - 1bc837b
+     - routed, GDS, sign-off: input buffers on their pins; drop fails
+     - +32.0
+     - 0
+     - +4.1 (FF)
+     - 0
+     - \-
+     - 55,113 die
+     - `top-margins`_
+   * - top-margins-c
+     - ttr_top
+     - 2c556d6
+     - routed, GDS, sign-off with ``--record``: SIGNOFF PASS
+     - +26.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `top-margins`_
+
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
@@ -214,3 +248,4 @@ Commits are those of the flow and RTL that the run used.
 .. _hier-checks-3: hier_checks_3.rst
 .. _chip-gatesim-1: chip_gatesim_1.rst
 .. _enable-cost-1: enable_cost_1.rst
+.. _top-margins: top_margins_1.rst

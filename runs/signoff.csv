@@ -17,15 +17,15 @@ ttr_tile,wire_length_um,76177.2
 ttr_top,bench_cycles,3007
 ttr_top,bench_latency_cycles,12
 ttr_top,bench_towers_per_crossing,192
-ttr_top,cell_area_um2,4367.42
+ttr_top,cell_area_um2,4325.61
 ttr_top,core_area_um2,54010.2
 ttr_top,die_area_um2,55113
 ttr_top,excepted_endpoints,0
 ttr_top,exceptions,2
-ttr_top,hold_slack_ns,0.002126
+ttr_top,hold_slack_ns,0.008308
 ttr_top,period_ns,0.891
-ttr_top,power_mw,127.075
-ttr_top,setup_slack_ns,0.008821
+ttr_top,power_mw,126.219
+ttr_top,setup_slack_ns,0.026459
 ttr_top,synth_cells,10694
 ttr_top,timed_endpoints,31942
-ttr_top,wire_length_um,774640
+ttr_top,wire_length_um,714809

@@ -28,22 +28,25 @@ multiplexer. In the
 tile, ``pipe_enable`` enters on M4 at mid-height of the east edge next to
 ``clk`` and reaches its 29 gates (seven for the input groups in ``ttr_tile``
 and 22 in the datapath modules) through an input buffer and two more
-buffers. In the flat run (hier-checks-3, below) the worst enable path into
-a tile, ``row_enable[3]`` to ``u_tile7/u_gate_tower_s3``, has three repeaters
-at the top and two in the tile, and takes 325 ps from the clone's clock pin
+buffers. In the flat run of release 1.0 (below) the worst enable path into
+a tile, ``row_enable[1]`` to ``u_tile5/u_gate_tower_s3``, has three repeaters
+at the top and two in the tile, and takes 318 ps from the clone's clock pin
 to ``ENA`` at SS, where the plan expected about 450 ps. Its margin is smaller
 than that suggests. The gate sits near the root of the tile's clock tree,
 which the top drives early by about the tile's own insertion delay, so it
-sees the clock 171 ps before the clone register does, and this gate needs
+sees the clock 176 ps before the clone register does, and this gate needs
 81 ps of setup at SS.
 
 The tightest enable end is not in a tile. The placer put ``spine_enable`` at
 the south end of the spine, at (54.8, 62.0) um beside ``row_enable[0]``, and
-its net runs 409 um through 20 repeaters (enable-cost-1, below). Its path to
-``u_output_merge.g_half[1].u_gate`` at the north end passes 14 buffers and
+its net runs 414 um through 24 repeaters (enable-cost-2, below). Its path to
+``u_output_merge.g_half[1].u_gate`` at the north end passes 16 buffers and
 inverters and one NAND2, which is the OR of the enable with the merge reset
-(gates in front of reset registers open on either). ``row_enable[3]`` also
-stands 90 um south of its tiles' pins, next to ``row_enable[2]``.
+(gates in front of reset registers open on either), 637 ps in all at SS.
+The clock tree also reaches ``spine_enable`` late, through a chain of five
+small buffers that evens it out with its neighbours, 154 ps after the
+merge's gate, which leaves that end +48.7 ps. ``row_enable[3]`` stands
+90 um south of its tiles' pins, next to ``row_enable[2]``.
 
 The table broadcast
 -------------------
@@ -82,11 +85,11 @@ the spine.
 Timing in the flat run
 ----------------------
 
-Run hier-checks-3 timed the routed top of flow commit f088f39 with the
-routed tile that tile-signoff-2 signed off in every instance, each on its
-own extracted wires, with the scripts of commit 41cf804. The SRAM arcs are
-derated 10%. Setup is at SS, hold at FF, both in ``func``. Register names
-are those of the RTL, and the netlist adds ``$_DFF_P_`` to each.
+The ``make signoff`` run of release 1.0 (release-1, commit 80de4a8) timed the
+routed top with the routed tile that its own sign-off passed in every
+instance, each on its own extracted wires. The SRAM arcs are derated 10%.
+Setup is at SS, hold at FF, both in ``func``. Register names are those of the
+RTL, and the netlist adds ``$_DFF_P_`` to each.
 
 .. list-table::
    :header-rows: 1
@@ -100,95 +103,95 @@ are those of the RTL, and the netlist adds ``$_DFF_P_`` to each.
      - Worst hold path
    * - enable to SRAM ``ce_in``
      - 4
-     - +316.9
+     - +213.6
      - ``spine_enable`` to ``u_walk.u_macro/ce_in``
-     - +34.0
+     - +31.5
      - ``spine_enable`` to ``u_gain_a.u_macro/ce_in``
    * - enable to tile clock gates
      - 232
-     - +303.1
-     - ``row_enable[3]`` to ``u_tile7/u_gate_tower_s3``
-     - +102.1
-     - ``row_enable[1]`` to ``u_tile1/u_gate_break_s5``
+     - +306.7
+     - ``row_enable[1]`` to ``u_tile5/u_gate_tower_s3``
+     - +99.6
+     - ``row_enable[2]`` to ``u_tile2/u_gate_break_s5``
    * - enable to top clock gates
      - 19
-     - +144.0
+     - +48.7
      - ``spine_enable`` to ``u_output_merge.g_half[1].u_gate``
-     - +87.6
+     - +88.6
      - ``row_enable[2]`` to ``u_table_store.g_row[2].u_gate_break``
    * - enable to every end
      - 373
-     - +144.0
+     - +48.7
      - as the top clock gates
-     - +11.8
+     - +10.4
      - ``row_enable[1]`` to ``u_table_store.g_row[1].break_s3[75]/SI``
    * - ``walk_data``
      - 2048
-     - +375.6
+     - +351.3
      - ``g_row[0].walk_s4[181]`` to ``u_tile0/walk_s5[181]``
-     - +58.9
-     - ``g_row[3].walk_s4[4]`` to ``u_tile3/walk_s5[4]``
+     - +61.1
+     - ``g_row[1].walk_s4[213]`` to ``u_tile5/walk_s5[213]``
    * - ``walk_break``
      - 1440
-     - +434.1
-     - ``g_row[2].break_s3[66]`` to ``u_tile6/break_s4[66]``
-     - +46.5
-     - ``g_row[1].break_s3[148]`` to ``u_tile1/break_s4[148]``
+     - +424.5
+     - ``g_row[2].break_s3[9]`` to ``u_tile6/break_s4[9]``
+     - +48.4
+     - ``g_row[2].break_s3[96]`` to ``u_tile2/break_s4[96]``
    * - ``drawer_data``
      - 320
-     - +363.8
+     - +301.6
      - ``g_row[0].drawer_s7[25]`` to ``u_tile4/drawer_s8[25]``
-     - +52.0
-     - ``g_row[1].drawer_s7[34]`` to ``u_tile1/drawer_s8[34]``
+     - +57.8
+     - ``g_row[2].drawer_s7[37]`` to ``u_tile2/drawer_s8[37]``
    * - ``gain_data``
      - 480
-     - +356.7
-     - ``g_row[2].gain_west_s3[20]`` to ``u_tile2/gain_s4[20]``
-     - +46.7
-     - ``g_row[1].gain_west_s3[28]`` to ``u_tile1/gain_s4[28]``
+     - +358.7
+     - ``g_row[3].gain_east_s3[3]`` to ``u_tile7/gain_s4[3]``
+     - +52.5
+     - ``g_row[1].gain_east_s3[22]`` to ``u_tile5/gain_s4[22]``
    * - ``offset_data``
      - 192
-     - +398.9
+     - +382.9
      - ``g_row[0].offset_west_s3[18]`` to ``u_tile0/offset_s4[18]``
-     - +47.7
-     - ``g_row[1].offset_west_s3[1]`` to ``u_tile1/offset_s4[1]``
+     - +43.9
+     - ``g_row[2].offset_west_s3[3]`` to ``u_tile2/offset_s4[3]``
 
 The broadcast registers are in ``u_table_store``. "Every end" includes the
 clones' scan hops, and its worst hold is the hop from ``row_enable[1]`` to
 the next cell of its chain. Of the enable's functional ends, the SRAMs have
-the least hold margin, +34.0 ps, which rests on the SRAM's typical-only
-view. In ``shift``
-every group has more than 9.2 ns of setup, and hold is the same as in
-``func``. The worst broadcast path (``gain_data``, +356.7 ps) has six
-repeaters at the top and three in the tile. Three of the top's are
-inverters, which undo the inverted output of the scan cell.
+the least hold margin, +31.5 ps, which rests on the SRAM's typical-only
+view. In ``shift`` every group has more than 9.1 ns of setup, and hold is
+the same as in ``func``. The worst broadcast path (``drawer_data``,
++301.6 ps) has six repeaters at the top and two in the tile, the tile's
+input buffer and one hold buffer.
 
 What it costs
 -------------
 
-Run enable-cost-1 counted the cells on the routed databases of the same two
-layouts (``make hier-cost``, ``scripts/enable_broadcast_cost.tcl``). A
-repeater is a buffer or inverter between a register and the first pin of
-anything else, counted only where it leads to a functional end and not to a
-scan input alone. Wire is that of every net in the count.
+Run enable-cost-2 counted the cells on the routed databases of release 1.0
+(``make hier-cost`` in the checkout of release-1,
+``scripts/enable_broadcast_cost.tcl``). A repeater is a buffer or inverter
+between a register and the first pin of anything else, counted only where it
+leads to a functional end and not to a scan input alone. Wire is that of
+every net in the count.
 
 ========================================= ===== ========== ========= =================== =========
 Item                                      Cells Area (um2) Repeaters Repeater area (um2) Wire (um)
 ========================================= ===== ========== ========= =================== =========
-enable clones                             5     1.82       32        3.72                1,097
-row copies of ``walk_break``              720   262.44     1,775     141.06              58,538
-row copies of ``walk_data``               1,024 373.25     2,524     211.16              86,738
-row copies of ``drawer_data``             160   58.32      508       49.47               16,768
-row registers of ``gain_data``            480   174.96     998       69.15               24,614
-row registers of ``offset_data``          192   69.98      383       27.88               11,023
+enable clones                             5     1.82       36        3.76                1,090
+row copies of ``walk_break``              720   262.44     1,771     141.02              58,674
+row copies of ``walk_data``               1,024 373.25     2,516     209.92              87,174
+row copies of ``drawer_data``             160   58.32      511       47.38               16,684
+row registers of ``gain_data``            480   174.96     989       69.03               24,619
+row registers of ``offset_data``          192   69.98      384       27.55               11,000
 one tile, ``pipe_enable`` to its 29 gates 29    7.61       3         0.26                245
 one tile, five table inputs to registers  \-    \-         1,630     146.88              9,527
 ========================================= ===== ========== ========= =================== =========
 
 At the top the copies, the clones, their 12 row gates and the repeaters that
-serve them are 8,813 of the 31,243 cells and 1,446 um2, a third of the top's
-cell area, and their nets hold about a quarter of its signal wire. None of
-those repeaters is a hold buffer.
+serve them are 9,173 of the 31,634 cells, 34.0% of the top's cell area, and
+their nets hold 28.3% of its signal wire. None of those repeaters is a hold
+buffer.
 
 In the tile the enable costs little. Its tree and gates take 7.9 um2, 0.25%
 of the 3,150.4 um2 core that was sized for 62%. The table inputs cost more.
@@ -200,4 +203,4 @@ behind it (two on every ``walk_data`` and ``walk_break`` bit). That makes
 about half of the rise from 61.8% after scan replacement (tile-placed-1) to
 70.9% routed (tile-signoff-2). In the flat run they give the broadcast most
 of its hold margin at FF. On the worst ``walk_break`` path the two hold
-buffers account for 35 ps of its 46.5 ps.
+buffers account for 35 ps of its 48.4 ps.

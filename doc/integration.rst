@@ -12,11 +12,11 @@ teams that drive its link and read its trigger output.
 Pins and budgets
 ----------------
 
-The pins are those of the routed layout of flow commit f088f39, which
-top-signoff-5 signed off. A budget is the maximum input or output delay in
+The pins are those of the routed layout of release 1.0 (commit 80de4a8),
+which release-1 signed off. A budget is the maximum input or output delay in
 the SDC, the share of the period that lies outside the block, and every
 minimum is 0. The delays count from the clock as it reaches the block's
-registers (the register nearest the mean arrival, 357.0 ps after the
+registers (the register nearest the mean arrival, 391.0 ps after the
 ``clk`` pin at SS), not from the pin. Sign-off drove every input, ``clk``
 included, from a ``BUFx2_ASAP7_75t_R`` and loaded every output with 10 fF.
 
@@ -82,21 +82,22 @@ ps.
 ============================================= ===== ===== ===== ==============
 Figure                                        SS    TT    FF    Run
 ============================================= ===== ===== ===== ==============
-insertion delay, ``clk`` pin to mean register 357.0 264.9 211.8 top-signoff-5
-port skew (limit 44.6)                        13.0  9.9   8.4   top-signoff-5
-clock pin slew (sign-off limit 60)            \-    41.5  \-    top-signoff-5
-insertion delay into tile registers, lowest   338.9 \-    201.3 hier-checks-2
-insertion delay into tile registers, highest  363.5 \-    222.9 hier-checks-2
-skew through the hierarchy (limit 100)        36.3  \-    33.4  hier-checks-2
+insertion delay, ``clk`` pin to mean register 391.0 286.9 227.7 release-1
+port skew (limit 44.6)                        17.7  11.2  8.5   release-1
+clock pin slew (sign-off limit 60)            \-    37.1  \-    release-1
+insertion delay into tile registers, lowest   364.7 \-    214.5 release-1
+insertion delay into tile registers, highest  396.9 \-    232.8 release-1
+skew through the hierarchy (limit 100)        53.2  \-    30.1  release-1
 tile alone, ``clk`` pin to mean register      169.6 123.7 97.7  tile-signoff-2
 ============================================= ===== ===== ===== ==============
 
-Sign-off measured 25.6 ps of skew over the top's 4,618 clock pins (its
+Sign-off measured 35.4 ps of skew over the top's 4,618 clock pins (its
 registers and the clock pins of the tiles and SRAMs) and 11.8 ps over the
-tile's registers (top-signoff-5, tile-signoff-2). Skew through the
-hierarchy takes every register of the top and of all eight tiles and the
-SRAM clock pins together. Tiles 1 and 3, in the west column, are the latest,
-about 6 ps after the top's mean (hier-checks-2).
+tile's registers (release-1). Skew through the hierarchy takes every
+register of the top and of all eight tiles and the SRAM clock pins
+together. Tiles 2 and 3, the northern pair of the west column, are the
+latest, up to 4 ps after the top's mean, and tile 6 the earliest, 28 ps
+before it (release-1).
 
 Power
 -----
@@ -111,7 +112,7 @@ straps of 0.544 um every 5.4 um join M8 to the M6 straps of the top's logic
 and of the tiles.
 A tile's supply pins are its own M6 straps, 0.288 um wide, one VDD and one
 VSS strap every 5.4 um, 15 of each. The pads below are those of the routed
-layout of flow commit f088f39.
+layout of release 1.0.
 
 ======= ==================== ======================== ====
 Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
@@ -123,15 +124,15 @@ Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
 Each rail may drop 3% in all, 2.5% in the top and 0.5% in a tile. The drop
 analysis took each pad as an ideal source at 12 points, three along each of
 its straps, 252 points for each rail (``signoff/ttr_top.toml``). The figures
-are from top-signoff-5 and tile-signoff-2.
+are from release-1.
 
 =================================== =============== ================ ===================
 Figure                              Top             Tile             Limit
 =================================== =============== ================ ===================
-power at TT, ``workload`` bench run 127.1 mW        8.88 mW          \-
-leakage at TT                       0.56 mW         0.018 mW         \-
-static drop on VDD                  1.64% (11.5 mV) 0.122% (0.85 mV) 2.5% top, 0.5% tile
-static drop on VSS                  2.05% (14.3 mV) 0.127% (0.89 mV) 2.5% top, 0.5% tile
+power at TT, ``workload`` bench run 126.2 mW        8.88 mW          \-
+leakage at TT                       0.58 mW         0.018 mW         \-
+static drop on VDD                  1.29% (9.0 mV)  0.122% (0.85 mV) 2.5% top, 0.5% tile
+static drop on VSS                  1.85% (12.9 mV) 0.127% (0.89 mV) 2.5% top, 0.5% tile
 =================================== =============== ================ ===================
 
 The top's power takes each tile from its own run. The SRAMs' power is only
@@ -182,11 +183,10 @@ Chains             Length Parity       Registers
 33 to 35, 37 to 39 576    even, true   the top
 ================== ====== ============ =================
 
-The lengths are those of the scan reports of the routed top (flow commit
-f088f39) and of the routed tile that tile-signoff-2 signed off. The tile has
-2,382 scan cells and the top 4,606 of its own, 23,662 in all. The checks run
-after make-signoff-1 (commit 85905f9) shifted every chain on the routed
-netlists, each with the parity that its length gives.
+The lengths are those of the scan reports of release 1.0. The tile has
+2,382 scan cells and the top 4,606 of its own, 23,662 in all. The own checks
+of release-1 shifted every chain on the routed netlists, each with the
+parity that its length gives.
 
 Hand-off views
 --------------
@@ -261,37 +261,22 @@ which we take to be the interpolation error of the models' tables.
 ============ ====== ======= ============================ ============================
 Level        Corner Ends    Worst setup optimism (ps)    Worst hold optimism (ps)
 ============ ====== ======= ============================ ============================
-``ttr_tile`` SS     1410    0.1 (``pipe_enable``)        0.1 (``result_data[1]``)
+``ttr_tile`` SS     1410    0.1                          0.1 (``result_data[1]``)
 ``ttr_tile`` FF     1410    0.1                          0.2 (``result_data[16]``)
-``ttr_top``  SS     2390    0.1 (``trig_data[139]``)     15.3 (``link_data[10]``)
-``ttr_top``  FF     2390    0.0                          9.1 (``link_data[10]``)
+``ttr_top``  SS     2390    0.1 (``link_data[876]``)     1.2 (``link_gap``)
+``ttr_top``  FF     2390    0.2 (``link_data[783]``)     1.6 (``link_gap``)
 ============ ====== ======= ============================ ============================
 
-The top fails at 308 hold ends at SS and 357 at FF, all of them ``link_data``
-inputs. These pins lie on the south edge and reach the feeder through long
-nets, up to 22 fF. The model gives each input its net as one lumped
-capacitance, so the outside driver is timed against the whole load and
-becomes slower than against the routed net, whose resistance hides part of
-it. In the model the data then arrives later, which makes hold look better
-and setup worse. The hold optimism grows with the pin's capacitance:
-
-=========== ====== =========== ============ =========== ============
-Pin load    Inputs SS median   SS worst     FF median   FF worst
-=========== ====== =========== ============ =========== ============
-under 5 fF  355    0.1         0.7          0.2         0.9
-5 to 10 fF  382    1.0         4.2          1.2         3.8
-10 to 15 fF 197    3.1         7.7          3.4         6.3
-15 to 20 fF 68     6.3         11.8         5.9         8.1
-over 20 fF  1      15.3        15.3         9.1         9.1
-=========== ====== =========== ============ =========== ============
-
-The bands sort the pins by their load in the SS model. The error depends on
-the outside driver. With an ideal 100 ps ramp at every input in place of the
-``BUFx2`` driver, the SS comparison turned around: hold agreed within 0.3 ps,
-and setup at the same pins was up to 9.9 ps optimistic (``link_data[10]``). A ``link_data`` slack taken from the top's
-model can therefore be up to 15 ps better than the routed top gives, and the
-chip team must time these inputs with that margin or on the top's netlist and
-SPEF.
+The figures are those of release-1, where every item of the check passed.
+The top's inputs need a buffer on their pins for the model to hold. A model
+gives each input its net inside the block as one lumped capacitance, so the
+outside driver is timed against the whole load, slower than against the
+routed net, whose resistance hides part of it. On the layout that
+top-signoff-5 signed off, whose input buffers stood some 26 um inside the
+top, the SS model was up to 15.3 ps optimistic for hold at ``link_data``.
+The flow now locks each input buffer on its pin (run record top-margins). 25 inputs got no buffer from the flow,
+among them ``link_enable`` and ``link_gap``, and ``link_gap``, with the
+longest net of these, shows the largest error above.
 
 Table SRAM
 ----------
@@ -309,11 +294,11 @@ or fast corner and no layout. Sign-off and our flat runs derate its arcs by
 involves an SRAM pin rests on this view and is an estimate. These are the
 ones that matter most:
 
-- The top's worst setup path, +8.8 ps at SS (top-signoff-5), runs from
-  ``u_feeder.g_tower[1].tower_s1[63]`` to ``u_walk.u_macro/wd_in[183]``,
-  the write data that the feeder drives into the walk SRAM.
-- The enable reaches ``ce_in`` with +316.9 ps of setup at SS and +34.0 ps
-  of hold at FF (hier-checks-3).
+- The top's worst setup path, +26.5 ps at SS (release-1), runs from
+  ``u_feeder.g_tower[0].tower_s1[80]`` through the packet's CRC check to
+  ``u_walk.u_macro/we_in``, the write enable of the walk SRAM.
+- The enable reaches ``ce_in`` with +213.6 ps of setup at SS and +31.5 ps
+  of hold at FF (release-1, flat).
 - The read data is registered at stage 3 on the SRAM's clock-to-output
   time.
 - Power and drop count 4 mW for each SRAM.
@@ -324,7 +309,7 @@ top must be timed again on them.
 What sign-off did not cover
 ---------------------------
 
-Both levels pass sign-off (tile-signoff-2, top-signoff-5). These parts of
+Both levels pass sign-off at the release bars (release-1). These parts of
 the hand-off were not checked there, or only in part.
 
 .. list-table::
@@ -335,8 +320,9 @@ the hand-off were not checked there, or only in part.
      - What was checked, and what was not
    * - DRC
      - The deck ran 258 rules on 116 of the top's 576 windows and on 36 of
-       the tile's 45. At the top, 77,790 markers in 16 rules that the kit's
-       stock blocks also break were not judged.
+       the tile's 45 (release-1). Markers in rules that the kit's stock
+       blocks also break were not judged: 70,560 in 16 rules at the top and
+       22,161 in 11 rules in the tile.
    * - SRAM layout
      - The kit has none. The GDS holds an empty cell, and DRC and LVS took
        the macro as its LEF pins.
@@ -355,7 +341,8 @@ the hand-off were not checked there, or only in part.
        cell or wire delays.
    * - top timing
      - Sign-off timed the top by the tile's timing models. Flat timing
-       across the tiles was run by our own checks (hier-checks-3).
+       across the tiles was run by our own checks (release-1, ``make
+       hier-checks``).
    * - power and drop
      - Activity comes from a run without cell delays, so glitch power is
        left out. The drop is static, from ideal sources at the pads.

@@ -233,6 +233,29 @@ Commits are those of the flow and RTL that the run used.
      - 55,113 die
      - `top-margins`_
 
+   * - release-1
+     - both
+     - 80de4a8
+     - release 1.0: ``make signoff`` in a clean checkout, SIGNOFF PASS at both levels at the release bars, every own check and the views pass
+     - +26.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1`_
+   * - enable-cost-2
+     - both
+     - 80de4a8
+     - cells, area and wire of the enable and the table broadcast on the release layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release-1`_
+
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
@@ -249,3 +272,4 @@ Commits are those of the flow and RTL that the run used.
 .. _chip-gatesim-1: chip_gatesim_1.rst
 .. _enable-cost-1: enable_cost_1.rst
 .. _top-margins: top_margins_1.rst
+.. _release-1: release_1.rst

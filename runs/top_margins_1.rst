@@ -131,8 +131,10 @@ sign-off run with ``--record`` on that layout, which passed every item.
 
 Run a did not get a whole sign-off run with the tile's own report beside it,
 so its drop and level checks were not judged. In top-margins-c the worst
-setup path is still the feeder's write data into ``u_walk``
-(``tower_s1[80]`` to ``wd_in``, +26.5 ps), and the worst hold at FF is a scan
+setup path still runs from the feeder's link register into ``u_walk``, now
+to its write enable through the packet's CRC check, a chain of XOR gates
+that decides whether the write is accepted (``tower_s1[80]`` to ``we_in``,
++26.5 ps), and the worst hold at FF is a scan
 hop between the drawer row copies, ``g_row[1].drawer_s7[33]`` to
 ``g_row[0].drawer_s7[33]`` (+8.3 ps). Flat timing of the same layout
 (``make hier-checks``) reads +15.8 ps of setup at SS and +5.3 ps of hold at

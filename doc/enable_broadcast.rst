@@ -43,9 +43,9 @@ its net runs 414 um through 24 repeaters (enable-cost-2, below). Its path to
 ``u_output_merge.g_half[1].u_gate`` at the north end passes 16 buffers and
 inverters and one NAND2, which is the OR of the enable with the merge reset
 (gates in front of reset registers open on either), 637 ps in all at SS.
-The clock tree also reaches ``spine_enable`` late, through a chain of five
-small buffers that evens it out with its neighbours, 154 ps after the
-merge's gate, which leaves that end +48.7 ps. ``row_enable[3]`` stands
+The clock also reaches ``spine_enable`` late, through a chain of five small
+buffers that the tree's balancing added, 154 ps after it reaches the merge's
+gate, and that end is left with +48.7 ps. ``row_enable[3]`` stands
 90 um south of its tiles' pins, next to ``row_enable[2]``.
 
 The table broadcast

@@ -199,6 +199,17 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - `chip-gatesim-1`_
 
+   * - views-check-1
+     - both
+     - 0b42c58 (views), f088f39 (layout)
+     - hand-off views and their read-back: the top's model fails at link_data
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `views-check-1`_
    * - top-margins-a
      - ttr_top
      - 85d557f
@@ -273,3 +284,4 @@ Commits are those of the flow and RTL that the run used.
 .. _enable-cost-1: enable_cost_1.rst
 .. _top-margins: top_margins_1.rst
 .. _release-1: release_1.rst
+.. _views-check-1: views_check_1.rst

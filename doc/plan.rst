@@ -125,7 +125,11 @@ the synthesized netlist. With 1,751 um2 of cells, 174 um2 more for the scan
 cells and 21 um2 of taps, the core needs 1,946 / 0.62 = 3,139 um2, and the
 die comes to 40.5 by 81.0 um (3,280.5 um2), with a core of 39.42 by 79.92 um
 (3,150.4 um2). The architecture's first floorplan assumed 24,000 cells and
-47.4 by 94.8 um, but the tile synthesizes to about 11,500 cells. It routes and supplies on M1 to M6,
+47.4 by 94.8 um, but the tile synthesizes to about 11,500 cells, and the
+whole design routes at about 148,000 cells (148,626 in release 1.0) against
+the first estimate of 206,000. Nothing was padded or cut to meet it. The
+specification's limits hold the outlines at RTL freeze as goals, at most
+3,281 um2 for the tile and 55,114 um2 for the top. It routes and supplies on M1 to M6,
 with its power pins on its M6 straps. All its pins lie on the east edge, which
 faces the spine, on M4 and M6, grouped by interface, with the enable and clock
 pins at mid-height. The tile has 735 signal pins with ``WALK_SEGMENTS`` at 16:

@@ -129,7 +129,7 @@ die comes to 40.5 by 81.0 um (3,280.5 um2), with a core of 39.42 by 79.92 um
 whole design routes at about 148,000 cells (148,626 in release 1.0) against
 the first estimate of 206,000. Nothing was padded or cut to meet it. The
 specification's limits hold the outlines at RTL freeze as goals, at most
-3,281 um2 for the tile and 55,114 um2 for the top. It routes and supplies on M1 to M6,
+3,281 um2 for the tile and 55,114 um2 for the top. The tile routes and supplies on M1 to M6,
 with its power pins on its M6 straps. All its pins lie on the east edge, which
 faces the spine, on M4 and M6, grouped by interface, with the enable and clock
 pins at mid-height. The tile has 735 signal pins with ``WALK_SEGMENTS`` at 16:

@@ -111,3 +111,4 @@ include flow/checks.mk
 include flow/hier.mk
 include flow/gatesim.mk
 include flow/views.mk
+include flow/power.mk

@@ -14,6 +14,10 @@ HIER_TILE_NETLIST ?= $(TILE_DIR)/views/ttr_tile.v
 HIER_TILE_SPEF ?= $(TILE_DIR)/views/ttr_tile_%.spef
 HIER_SDC ?= constraints/ttr_top_%.sdc
 
+# Slack that the whole design must keep in flat timing (ps)
+HIER_SETUP_TARGET ?= 15
+HIER_HOLD_TARGET ?= 5
+
 .PHONY: hier-checks hier-flat hier-skew
 
 hier-checks: hier-flat hier-skew
@@ -33,6 +37,7 @@ define hier_sessions
 	    rm -f $$report; \
 	    echo "$(2): $$mode $$corner, log $$log"; \
 	    HIER_MODE=$$mode HIER_CORNER=$$corner HIER_REPORT=$$report \
+	    HIER_SETUP_TARGET=$(HIER_SETUP_TARGET) HIER_HOLD_TARGET=$(HIER_HOLD_TARGET) \
 	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TOP_SPEF=$(HIER_TOP_SPEF) \
 	    HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) HIER_TILE_SPEF=$(subst %,$$lower,$(HIER_TILE_SPEF)) \
 	    HIER_SDC=$(subst %,$${mode},$(HIER_SDC)) \

@@ -229,9 +229,15 @@ dict for {name group} $groups {
 
 # The whole design
 # Every constrained path of the flat design, tile insides and the top's own
-# logic included, must meet setup and hold at both corners.
+# logic included, must meet setup and hold at both corners, with the slack
+# that HIER_SETUP_TARGET and HIER_HOLD_TARGET ask for (ps, default 0).
+set targets [dict create max 0.0 min 0.0]
+foreach {side variable} {max HIER_SETUP_TARGET min HIER_HOLD_TARGET} {
+    if {[info exists ::env($variable)]} { dict set targets $side $::env($variable) }
+}
 foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set target [dict get $targets $side]
     set worst ""
     foreach path_end [find_timing_paths -path_delay $side -group_path_count 1] {
         if {[$path_end is_unconstrained]} continue
@@ -242,14 +248,14 @@ foreach side {max min} {
         continue
     }
     set failing 0
-    foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -endpoint_path_count 1 -group_path_count $path_limit] {
-        if {![$path_end is_unconstrained] && [get_property $path_end slack] < 0} { incr failing }
+    foreach path_end [find_timing_paths -path_delay $side -slack_max $target -endpoint_path_count 1 -group_path_count $path_limit] {
+        if {![$path_end is_unconstrained] && [get_property $path_end slack] < $target} { incr failing }
     }
     set start [get_full_name [get_property $worst startpoint]]
     set end [get_full_name [$worst pin]]
-    set detail "[format %.1f [get_property $worst slack]] ps, $start -> $end"
-    if {$failing} { append detail ", $failing ends below 0" }
-    verdict [expr {!$failing && [get_property $worst slack] >= 0}] "$check whole_design" $detail
+    set detail "[format %.1f [get_property $worst slack]] ps, $start -> $end, target $target ps"
+    if {$failing} { append detail ", $failing ends below it" }
+    verdict [expr {!$failing && [get_property $worst slack] >= $target}] "$check whole_design" $detail
     lappend path_details "whole_design $check" [list -from [get_property $worst startpoint] -to [$worst pin] -path_delay $side]
 }
 

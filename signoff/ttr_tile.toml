@@ -6,6 +6,20 @@ synth = "build/ttr_tile/1_synth.v"
 def = "build/ttr_tile/10_final.def"
 gds = "build/ttr_tile/10_final.gds"
 
+# Release 1.1 goals: 5% below release 1.0's 8.88 mW at TT on the workload,
+# with no slack given up for it
+[[goal]]
+figure = "power_mw"
+max = 8.44
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # the tile is tested where it stands, in the top's bench, which needs the
 # table macro's model; the kit ships only an empty stub
 [[macro]]

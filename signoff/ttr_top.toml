@@ -15,6 +15,21 @@ sdc = ["constraints/ttr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ttr_top_shift.sdc"]
 
+# Release 1.1 goals: the top's own cells at 20% below release 1.0's 25.8 mW
+# at TT on the workload, with no slack given up for it
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # the kit ships only an empty stub for this macro
 [[macro]]
 name = "fakeram7_64x256"

@@ -27,6 +27,17 @@ proc constrain_on_tree {sdc} {
     free_scan_enable
 }
 
+# Hold repair
+# The kit's delay cells are freed for this repair alone. One HB4xp67 gives
+# about the delay of two BUFx4 at FF, for a sixth of their energy per edge,
+# and the table inputs switch in nearly every cycle.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
+}
+
 # Slack at each corner and the clock figures, into reports/NAME.txt
 proc report_corners {name} {
     set lines [list [format "%-6s %10s %10s %10s %10s" corner "setup ps" "TNS ps" "hold ps" "THS ps"]]

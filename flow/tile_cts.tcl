@@ -27,13 +27,15 @@ report_corners 8_cts_tree
 # Repair
 # From here on the port budgets follow the tree. Setup binds at SS and hold
 # at FF, and the hold margin covers the few picoseconds by which a block reads
-# worse in flat timing at the top.
+# worse in flat timing at the top. The setup margin is the 15 ps that sign-off
+# must keep; release 1.0 aimed at 25 and signed off at +41 ps, with cells
+# sized up for slack that nothing needed.
 constrain_on_tree $func_sdc
-set cts_setup_margin 25
+set cts_setup_margin 15
 set cts_hold_margin 12
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement
 

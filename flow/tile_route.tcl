@@ -14,12 +14,12 @@ estimate_parasitics -global_routing
 report_corners 9_global_route
 
 # Repair on the global routes
-set route_setup_margin 25
+set route_setup_margin 15
 set route_hold_margin 12
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

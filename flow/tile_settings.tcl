@@ -55,6 +55,7 @@ set scan_row_band 2.16
 # placement
 set place_density 0.70
 set setup_margin 0
+set input_delay_cell HB4xp67_ASAP7_75t_R
 
 # reports: register groups whose worst paths are named, by the pins they end at
 set named_paths {

@@ -180,12 +180,13 @@ proc top_group {inst} {
     if {$tower && $write} { return "link words to the tiles and SRAM write data" }
     if {$tower} { return "link words to the tiles" }
     if {$write} { return "SRAM write data" }
-    if {[string match "reg u_enable_reset *" $from] || [any_end $ends {{tile pipe_enable} {sram ce_in} {gate ENA}}]} { return "enable" }
+    if {[string match "reg u_enable_reset *" $from]} { return "enable" }
     if {[any_end $ends {{sram we_in} {sram addr_in} {reg u_packet_decoder*}}]} { return "packet decoder and SRAM controls" }
+    if {[any_end $ends {{tile pipe_enable} {sram ce_in} {gate ENA}}]} { return "enable" }
     if {[string match "sram rd_out" $from]} { return "SRAM read data to the table store" }
     if {[any_end $ends {{tile walk_*} {tile drawer_data} {tile gain_data} {tile offset_data}}]} { return "table broadcast to the tiles" }
     if {[any_end $ends {{port trig_data}}] || [string match "tile result_data" $from]} { return "tile results and output merge" }
-    if {[any_end $ends {{reg u_table_store*}}]} { return "table store logic" }
+    if {[any_end $ends {{reg u_table_store*}}]} { return "into the table store's registers" }
     if {[any_end $ends {{reg u_valid_pipe*}}]} { return "valid pipe" }
     return other
 }

@@ -167,6 +167,48 @@ and the case stays open until the first full layout pass.
      - ``packets`` run, idle words before, between and after packets;
        every update in the other runs uses idle words
 
+Power changes of release 1.1
+----------------------------
+
+Release 1.1 added two structures to the top for power (``runs/rtl_freeze.rst``).
+They were reviewed in the same way, by working the cases below through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R17
+     - A packet copy that loads on ``link_gap`` alone also loads in
+       disabled cycles, whose ``link_data`` means nothing. At the orbit
+       boundary the decoder judges from the copy whether the last gap word
+       was idle, and a copy overwritten in the disabled cycles before the
+       first data word flips the bank, or keeps it, against the rule. A copy
+       that loads on every enabled word leaves the long write-data nets
+       switching and saves nothing.
+     - high
+     - The copy loads on ``link_enable`` and ``link_gap`` together, at the
+       edge at which the link register takes the gap word, and every reader
+       of the copy acts only while ``gap_word`` says that the link register
+       holds a gap word.
+     - ``packets`` and ``gaps`` runs, with disabled cycles between gap words;
+       equivalence of the netlists with the RTL
+   * - R18
+     - A breakpoint write into the bank that the gap words read leaves the
+       row copies holding the old set if they reload only when the read
+       bank moves. After reset in four-state simulation the held bank is
+       unknown, and copies that reload only on a bank change may keep an
+       unknown set.
+     - medium
+     - A write marks the copies stale until the next enabled edge, and so
+       does reset, so that they load at the first enabled edge after either.
+     - ``packets`` run (breakpoint writes and commits), ``reset`` run,
+       four-state reset simulation
+
 After the first full layout pass
 --------------------------------
 

@@ -95,6 +95,32 @@ module ttr_table_store #(
     break_bank1 <= break_payload;
   end
 
+  // breakpoint reloads
+  // A row copy of the breakpoints changes only when the bank that it reads moves or a bank is written,
+  // so the row gates open only then. A write marks the copies stale until the next enabled edge, and
+  // reset does too.
+  reg  break_held_bank;
+  reg  break_stale;
+  wire break_reload;
+
+  assign break_reload = break_stale | (read_bank_s2 ^ break_held_bank);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      break_stale <= 1'b1;
+    end else if (|break_write) begin
+      break_stale <= 1'b1;
+    end else if (enable) begin
+      break_stale <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enable) begin
+      break_held_bank <= read_bank_s2;
+    end
+  end
+
   // shared walk and drawer pipe in the spine
   wire walk_clk;
   wire drawer_clk;
@@ -147,7 +173,7 @@ module ttr_table_store #(
 
       ttr_clock_gate u_gate_break (
         .clk         (clk),
-        .enable      (row_enable[row]),
+        .enable      (row_enable[row] & break_reload),
         .test_enable (scan_en),
         .gated_clk   (break_row_clk)
       );

@@ -40,15 +40,18 @@ module ttr_top #(
     .merge_reset   (merge_reset)
   );
 
-  // link register
+  // link register and the packet copy of gap words
   wire [959:0] link_word;
+  wire [287:0] packet_word;
 
   ttr_feeder u_feeder (
     .clk         (clk),
     .scan_en     (scan_en),
     .link_enable (link_enable),
+    .link_gap    (link_gap),
     .link_data   (link_data),
-    .link_word   (link_word)
+    .link_word   (link_word),
+    .packet_word (packet_word)
   );
 
   // packet decoder
@@ -65,7 +68,7 @@ module ttr_top #(
     .enable      (spine_enable),
     .link_enable (link_enable),
     .link_gap    (link_gap),
-    .packet      (link_word[287:0]),
+    .packet      (packet_word),
     .active_bank (active_bank),
     .ready       (ready),
     .flip        (flip),
@@ -85,7 +88,7 @@ module ttr_top #(
     .chip_enable  (spine_enable),
     .write_enable (table_write[0]),
     .address      (table_address),
-    .write_data   (link_word[255:0]),
+    .write_data   (packet_word[255:0]),
     .read_data    (gain_a_data)
   );
 
@@ -94,7 +97,7 @@ module ttr_top #(
     .chip_enable  (spine_enable),
     .write_enable (table_write[1]),
     .address      (table_address),
-    .write_data   (link_word[255:0]),
+    .write_data   (packet_word[255:0]),
     .read_data    (gain_b_data)
   );
 
@@ -103,7 +106,7 @@ module ttr_top #(
     .chip_enable  (spine_enable),
     .write_enable (table_write[2]),
     .address      (table_address),
-    .write_data   (link_word[255:0]),
+    .write_data   (packet_word[255:0]),
     .read_data    (cal_data)
   );
 
@@ -112,7 +115,7 @@ module ttr_top #(
     .chip_enable  (spine_enable),
     .write_enable (table_write[3]),
     .address      (table_address),
-    .write_data   (link_word[255:0]),
+    .write_data   (packet_word[255:0]),
     .read_data    (walk_data)
   );
 
@@ -137,7 +140,7 @@ module ttr_top #(
     .active_bank   (active_bank),
     .flip          (flip),
     .break_write   (break_write),
-    .break_payload (link_word[BREAK_BITS-1:0]),
+    .break_payload (packet_word[BREAK_BITS-1:0]),
     .table_address (table_address),
     .gain_a_data   (gain_a_data[239:0]),
     .gain_b_data   (gain_b_data[239:0]),

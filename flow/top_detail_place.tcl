@@ -30,9 +30,14 @@ buffer_ports
 # fed from one end alone, and the buffers there dropped 17.7 mV at sign-off,
 # over the top's 2.5%. The buffers of the south edge therefore go to the
 # lowest eight rows in turn.
+# Each link input needs about 50 ps at FF for hold, and release 1.0 gave it a
+# BUFx3 and two hold buffers. A delay cell as its input buffer gives most of
+# that delay at about a quarter of a BUFx3's power (0.20 against 0.74 uW a
+# cell at TT on the workload), and hold repair adds what is left.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set south_rows 8
+set link_delay_master [[ord::get_db] findMaster $link_input_cell]
 set pinned_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in [list clk $scan_enable_port]} continue
@@ -40,6 +45,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
     if {![string match input* [$buffer getName]]} continue
+    if {[string match link_data* [$bterm getName]]} { $buffer swapMaster $link_delay_master }
     set box [$bterm getBBox]
     set master [$buffer getMaster]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]

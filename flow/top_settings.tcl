@@ -83,6 +83,7 @@ set scan_row_band 2.16
 
 # placement
 set merge_depth 21.6
+set link_input_cell HB4xp67_ASAP7_75t_R
 set place_density 0.55
 set setup_margin 0
 set hold_margin 0

@@ -4,6 +4,11 @@
 # 15 ps setup and 10 ps hold leave room for the rounds that mend slew limits,
 # which spent setup down to the margin, and for sign-off's extraction, which
 # read hold 2 ps below this repair's.
+# The kit's delay cells serve its hold repair as they do the steps before, where
+# release 1.0 left 938 BUFx2 hold buffers on the link inputs.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_routed_timing -setup_margin 15 -hold_margin 10 -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_time_limit 1200}
+set_dont_use $delay_cells

@@ -61,8 +61,8 @@ the limit of 16.
 ===== ====== ==============================================================
 Stage Level  Work
 ===== ====== ==============================================================
-1     top    link register, enable, gap and reset registers; drawer count
-             and bank form the table address
+1     top    link register and its packet copy, enable, gap and reset
+             registers; drawer count and bank form the table address
 2     top    SRAM read of all four tables, or a packet write; tower data
              held in the tile
 3     top    SRAM data and the active breakpoints registered once per tile
@@ -104,7 +104,10 @@ Instance        Contents
 =============== ============================================================
 
 The walk breakpoints are common to all drawers and live in two register copies
-at the top. A drawer's table row is read once and may wait several disabled
+at the top. Their row copies reload only when the bank that stage 2 reads
+differs from the one that they hold, or a bank was written or reset ended
+since their last load, so through the data words of an orbit their gates
+stay shut. A drawer's table row is read once and may wait several disabled
 cycles before stage 3 takes it, so the macro must hold ``rd_out`` while
 ``ce_in`` is low. The kit has no model for this macro, and we use our own,
 which holds ``rd_out`` then and during a write.
@@ -112,6 +115,13 @@ which holds ``rd_out`` then and during a write.
 Packets write only the shadow bank and data words read only the active one, in
 word order at the same stage, so a packet write and a data read never meet on
 one SRAM in one cycle.
+
+The packet decoder, the breakpoint banks and the SRAM write data take a gap
+word from the packet copy, a register of the link word's low 288 bits that
+loads only on enabled gap words, at the same edge as the link register. They
+act on it only while the link register holds that gap word, and their long
+nets from the feeder strip to the SRAM stack stay still while tower data
+flows.
 
 Floorplan
 ---------
@@ -195,6 +205,17 @@ Each rail may drop 3% in all. The tile is held to 0.5% and the top to 2.5%,
 since a tile's own drop adds to the top's and the tiles carry the highest
 power density. The top counts 4 mW for each SRAM. It is fed at bump pads on
 M9, 16 um wide on a 50 um grid for each rail, VDD and VSS offset by 25 um.
+
+Release 1.1 holds the power at TT on the ``workload`` run to 20.6 mW in the
+top's own cells and 8.44 mW in each tile, 20% and 5% below release 1.0's
+25.8 and 8.88 mW, with at least 15 ps of setup at SS and 5 ps of hold at FF
+at each level and in flat timing. In release 1.0 most of the top's power was
+wire: the link words, the broadcast and the SRAM read data cross the die in
+every enabled cycle. What is left to gain lies in nets that switch without
+need, in clocks of registers whose data does not change, and in the hold
+cells on inputs that change in every cycle. The run records "Where release
+1.0's power goes" and "Power recovery for release 1.1" give the split and
+the changes.
 
 Test
 ----

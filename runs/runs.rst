@@ -266,6 +266,105 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - \-
      - `release-1`_
+   * - power-1
+     - both
+     - 19dff81
+     - release 1.0 rebuilt with ``make signoff``; power by group of nets at both levels (tile 8.877 mW, top own 25.807 mW)
+     - +26.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `power-1`_
+   * - tile-power-1
+     - ttr_tile
+     - before 0201a88
+     - routed, power and slack: delay cells as table input buffers and in hold repair, margins 15 ps; 8.391 mW
+     - +30.2
+     - 0
+     - +10.3 (FF)
+     - 0
+     - \-
+     - 3280 die
+     - `power-2`_
+   * - tile-power-2
+     - ttr_tile
+     - 0201a88
+     - as tile-power-1 with the input cells locked on their pins; 8.431 mW
+     - +39.1
+     - 0
+     - +10.6 (FF)
+     - 0
+     - \-
+     - 3280 die
+     - `power-2`_
+   * - tile-tree-1
+     - ttr_tile
+     - not kept
+     - tree with leaf clusters up to 30 um: 166 leaves against 197, tree estimate 1.690 against 1.708 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power-2`_
+   * - top-place-1
+     - ttr_top
+     - not kept
+     - placement without the placer's buffering passes: 28,174 cells against 27,367, stopped
+     - +47.6 (placed)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power-2`_
+   * - top-margin-1
+     - ttr_top
+     - not kept
+     - routed with a tree repair margin of 25 ps: 31,618 cells against 31,407
+     - +16.7 (routed)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - \-
+     - \-
+     - `power-2`_
+   * - top-recover-1
+     - ttr_top
+     - not kept
+     - power recovery on the tree step: no cell changed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power-2`_
+   * - top-power-1
+     - ttr_top
+     - ed3e354
+     - routed, power and slack: packet copy and breakpoint reloads with the tile of tile-power-1; own 21.269 mW
+     - +32.2
+     - 0
+     - +8.3 (FF)
+     - 0
+     - \-
+     - 55,113 die
+     - `power-2`_
+   * - top-power-2
+     - ttr_top
+     - 0c3772b
+     - as top-power-1 with the tile of tile-power-2 and delay cells on the link pins; own 20.060 mW
+     - +69.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - \-
+     - 55,113 die
+     - `power-2`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -285,3 +384,5 @@ Commits are those of the flow and RTL that the run used.
 .. _top-margins: top_margins_1.rst
 .. _release-1: release_1.rst
 .. _views-check-1: views_check_1.rst
+.. _power-1: power_1.rst
+.. _power-2: power_2.rst

@@ -36,6 +36,13 @@ buffer_ports
 # cell at TT on the workload), and hold repair adds what is left.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# A port whose net the placer has already buffered gets no buffer from
+# buffer_ports, and that buffer then stood beside the registers. Release 1.0
+# had 25 such inputs, and with the packet copy 76, whose nets ran up to 84 um
+# from the pin. A timing model lumps that net into the pin's capacitance, and
+# it read up to 6.4 ps optimistic for hold there, so such a buffer is placed
+# on the pin as well, with its own size.
 set south_rows 8
 set link_delay_master [[ord::get_db] findMaster $link_input_cell]
 set pinned_buffers {}
@@ -44,8 +51,11 @@ foreach bterm [$block getBTerms] {
     set loads [[$bterm getNet] getITerms]
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
-    if {![string match input* [$buffer getName]]} continue
-    if {[string match link_data* [$bterm getName]]} { $buffer swapMaster $link_delay_master }
+    set cell [lindex [get_lib_cells -quiet */[[$buffer getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} continue
+    if {[string match link_data* [$bterm getName]] && [string match input* [$buffer getName]]} {
+        $buffer swapMaster $link_delay_master
+    }
     set box [$bterm getBBox]
     set master [$buffer getMaster]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]

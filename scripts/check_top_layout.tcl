@@ -258,10 +258,13 @@ foreach inst $merge {
         lappend faults "[$inst getName] off the north end of the spine"
     }
 }
-if {[llength $link] != 960} { lappend faults "[llength $link] link register bits" }
+# The link inputs load the link register and, for their low 288 bits, its packet copy.
+set packet [lmap inst $link { expr {[string match {u_feeder.packet_s1*} [$inst getName]] ? $inst : [continue]} }]
+if {[llength $link] - [llength $packet] != 960} { lappend faults "[expr {[llength $link] - [llength $packet]}] link register bits" }
+if {[llength $packet] != 288} { lappend faults "[llength $packet] packet copy bits" }
 if {[llength $merge] != 160} { lappend faults "[llength $merge] merge register bits" }
-verdict registers [expr {![llength $faults]}] "[llength $link] link and [llength $merge] merge register bits\
- [join [lrange $faults 0 5] {; }]"
+verdict registers [expr {![llength $faults]}] "[expr {[llength $link] - [llength $packet]}] link, [llength $packet]\
+ packet copy and [llength $merge] merge register bits [join [lrange $faults 0 5] {; }]"
 
 # Supply layers: M8 and M9 carry only supply wires, the bump straps stand in groups under the pads
 # at their pitch, and M8 lies over every M6 supply strap of every tile

@@ -31,6 +31,32 @@ proc free_scan_enable_for_repair {} {
     set_false_path -setup -from [get_ports $::scan_enable_port]
 }
 
+# Extra hold for the input ports
+# An input's hold counts from the mean clock arrival, and in flat timing of
+# the whole design that mean takes in every tile register too, earlier than
+# the top's own. The link inputs read about 5 ps worse there than at the top
+# alone (+1.4 ps against +6.0 ps at FF in run top-power-3), and a scan input
+# whose first register hung late on the tree read -9.8 ps at SS (run
+# top-hold-1). Repair therefore gives the registers behind the link inputs a
+# hold uncertainty 6 ps above the constraints' 8 ps, and those behind the
+# scan inputs 20 ps above, which costs no power because scan_in does not move
+# in functional operation. The constraints themselves are unchanged.
+proc pad_input_hold {} {
+    set link_pins [pins_of [lmap inst [registers_of_ports link_data*] { $inst getName }] CLK]
+    set_clock_uncertainty -hold $::link_hold_uncertainty $link_pins
+    set scan_registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [buffered_sinks [$bterm getNet]] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { lappend scan_registers [[$iterm getInst] getName] }
+        }
+    }
+    set scan_pins [pins_of $scan_registers CLK]
+    set_clock_uncertainty -hold $::scan_in_hold_uncertainty $scan_pins
+    puts "input hold: [llength $link_pins] link register clock pins at $::link_hold_uncertainty ps,\
+ [llength $scan_pins] scan input register clock pins at $::scan_in_hold_uncertainty ps of hold uncertainty"
+}
+
 # Hold repair
 # Each link_data input needs about 50 ps at FF, because its minimum delay of 0
 # counts from the mean clock arrival, and the derates part the early arrival at

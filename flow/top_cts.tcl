@@ -80,6 +80,7 @@ repair_clock_nets
 constrain_on_tree $func_sdc
 free_scan_enable_for_repair
 report_corners 8_cts_tree
+pad_input_hold
 set cts_setup_margin 40
 set cts_hold_margin 8
 repair_design

@@ -28,6 +28,7 @@ constrain_on_tree $func_sdc -global_routing
 free_scan_enable_for_repair
 estimate_parasitics -global_routing
 report_corners 9_global_tree
+pad_input_hold
 
 # Repair on the global routes
 # Timing alone is repaired here. A repair of slews on the global routes put

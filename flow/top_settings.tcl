@@ -84,6 +84,8 @@ set scan_row_band 2.16
 # placement
 set merge_depth 21.6
 set link_input_cell HB4xp67_ASAP7_75t_R
+set link_hold_uncertainty 14
+set scan_in_hold_uncertainty 28
 set place_density 0.55
 set setup_margin 0
 set hold_margin 0

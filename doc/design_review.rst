@@ -170,7 +170,8 @@ and the case stays open until the first full layout pass.
 Power changes of release 1.1
 ----------------------------
 
-Release 1.1 added two structures to the top for power (``runs/rtl_freeze.rst``).
+Release 1.1 added two structures to the top for power ("RTL freeze",
+"Changes after the freeze").
 They were reviewed in the same way, by working the cases below through them.
 
 .. list-table::
@@ -227,3 +228,4 @@ The cases that needed a routed layout have their runs (``runs/runs.rst``):
   polarity that its length gives (make-signoff-1).
 - R13: the top's eight chains hold 575 or 576 cells (top layout check), and
   the top's own logic has 31,243 routed cells (top-signoff-5).
+  Release 1.1's packet copy brings them to 612 each (release-1.1).

@@ -40,8 +40,8 @@ Changes after the freeze
 Release 1.1 changes the top's RTL twice, for power. Both keep the ports, the
 function and the latency of 12 enabled cycles, and both rest on the power of
 each group of nets that sign-off gave for release 1.0's layout rebuilt from
-its commit (``make power-groups``, run record `power-1`_, 25.8 mW of the
-top's own cells at TT on the workload).
+its commit (``make power-groups``, run power-1 in "Where release 1.0's
+power goes", 25.8 mW of the top's own cells at TT on the workload).
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +76,3 @@ The breakpoint row copies reload when the read bank of stage 2 differs from
 the one that they hold, or when a bank was written since their last load.
 Reset marks them stale as well, so that they load at the first enabled edge
 after reset whatever the read bank is.
-
-.. _power-1: power_1.rst

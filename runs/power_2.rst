@@ -4,13 +4,13 @@ Power recovery for release 1.1
 Release 1.1 keeps the function, outline, pins and limits of release 1.0 and
 aims at 20% less power in the top's own cells and 5% less in the tile, with
 setup at least +15 ps at SS and hold at least +5 ps at FF. Run power-1
-("Where release 1.0's power goes") showed where the power goes. This record gives each
-change that followed, how it was judged, and the ones that failed.
+("Where release 1.0's power goes") showed where the power goes. This record
+gives each change that followed, how it was judged, and the ones that failed.
 
 How changes were judged
 -----------------------
 
-A full layout of the top takes about six minutes here and sign-off's power
+A full layout of the top takes 10 to 25 minutes here and sign-off's power
 check about ten, so every candidate was carried to a routed layout and read
 with sign-off's own power check (``signoff run ... --only power,slack`` into
 a folder of its own). Placement-stage ideas were read first with
@@ -40,11 +40,20 @@ top-recover-1    top   power recovery after the tree (not kept)        \-     \-
 top-power-1      top   packet copy, breakpoint reloads, tile-power-1   21.269 +32.2  +8.3    32,402
 top-power-2      top   as top-power-1 with tile-power-2, delay cells   20.060 +69.4  +7.5    29,524
                        on the link pins and in the routed hold repair
+top-pins-1       top   placer's buffers on the pins, as delay cells    \-     +20.2  +10.1   32,792
+                       (not kept)
+top-pins-2       top   feeder registers under their pins (not kept)    \-     +15.7  +6.8    31,856
+top-pins-3       top   a buffer of its own on such pins (not kept)     \-     +15.4  +1.4    32,027
+top-power-3      top   placer's buffers on the pins, own sizes         20.417 +64.4  +6.0    30,549
+top-hold-1       top   repair's hold uncertainty 14 ps at the link     \-     +63.5  +5.8    30,056
+                       registers
+top-hold-2       top   and 28 ps at the scan input registers           20.187 +59.4  +5.9    30,203
 ================ ===== =============================================== ====== ====== ======= ========
 
 Power is sign-off's at TT on the ``workload`` run: the tile's ``power_mw``
 and the top's ``power_mw - macro_power_mw``. Setup and hold are sign-off's
-worst at SS and FF.
+worst at SS and FF, but for the top-pins runs and top-hold-1, which were
+read only in the layout tool's final report.
 
 The tile
 --------
@@ -85,24 +94,73 @@ top-power-2 added the pinned tile and delay cells as the input buffers of the
 them delay cells. The link register took 0.19 mW more, from the slower edges
 of the delay cells at its inputs.
 
-================================ ======= ======= ======= =======
-Group of nets (mW)               power-1 top-    top-    Change
-                                         power-1 power-2
-================================ ======= ======= ======= =======
-link words to the tiles          5.24    5.06    4.61    -0.63
-clock tree                       3.28    2.59    2.76    -0.52
-SRAM write data                  2.94    0.18    0.16    -2.78
-table broadcast to the tiles     2.54    2.95    2.47    -0.07
-into the table store's registers 1.60    1.65    1.53    -0.07
-link inputs                      1.17    1.22    0.62    -0.55
-packet check and decoder         0.73    0.10    0.09    -0.64
-registers                        7.44    6.65    7.04    -0.40
-everything else                  0.87    0.87    0.78    -0.09
-own cells                        25.81   21.27   20.06   -5.75
-================================ ======= ======= ======= =======
+================================ ======= ======= ======= ======= =======
+Group of nets (mW)               power-1 top-    top-    release Change
+                                         power-1 power-2 -1.1
+================================ ======= ======= ======= ======= =======
+link words to the tiles          5.24    5.06    4.61    4.66    -0.58
+clock tree                       3.28    2.59    2.76    2.77    -0.51
+SRAM write data                  2.94    0.18    0.16    0.16    -2.78
+table broadcast to the tiles     2.54    2.95    2.47    2.47    -0.07
+into the table store's registers 1.60    1.65    1.53    1.53    -0.07
+link inputs                      1.17    1.22    0.62    0.71    -0.46
+packet check and decoder         0.73    0.10    0.09    0.09    -0.64
+registers                        7.44    6.65    7.04    6.98    -0.46
+everything else                  0.87    0.87    0.78    0.82    -0.05
+own cells                        25.81   21.27   20.06   20.19   -5.62
+================================ ======= ======= ======= ======= =======
+
+============================== ========== ===========
+Cells                          power-1    release-1.1
+============================== ========== ===========
+top, routed                    31,634     30,203
+top flops                      4,606      4,896
+top hold buffers               2,644      1,850
+tile, routed                   14,624     13,520
+tile hold buffers              1,884      747
+tile input cells               686        686
+whole design                   148,626    138,363
+============================== ========== ===========
 
 Release 1.0's link words count with the 0.96 mW of nets that they shared with
 the SRAM write data.
+
+The timing model of top-power-2
+-------------------------------
+
+The first ``make signoff`` on top-power-2's layout (top-views-1) passed
+sign-off but for the record, which had not been renewed yet, and failed two
+own checks. The top's layout check still expected 960 registers behind the
+link inputs, where the packet copy adds 288, and now counts both. The
+read-back check of the views found the top's SS model up to 6.4 ps
+optimistic for hold at 18 link inputs (``link_data[46]`` the worst), against
+its 2 ps tolerance.
+
+All 18 were among the 76 inputs (25 in release 1.0) whose net the
+timing-driven placer had buffered before ``buffer_ports`` ran, which then
+leaves such a port alone. The placer's buffer stood beside the registers, up
+to 84 um from the pin, because the packet copy pulled the low link registers
+towards the spine, where its own loads lie. The model lumps that net into the
+pin's capacitance. Three fixes failed at the routed layout:
+
+- top-pins-1 placed the placer's buffers on their pins and made them delay
+  cells. The weak cells then drove the long nets to the registers, and the
+  top came out with 32,792 cells and +20.2 ps of setup.
+- top-pins-2 moved every register that a link input loads back under its
+  pin after global placement. The packet check's paths to the SRAMs then ran
+  from the west end of the feeder strip, and the routed repair spent its
+  20 minutes on them: 31,856 cells, +15.7 ps setup, +6.8 ps hold.
+- top-pins-3 put a buffer of its own on each such pin, ahead of the
+  placer's. The tree came out with 113 ps of skew on the global routes, and
+  the routed repair left scan hops in the table store at +1.4 ps of hold.
+
+top-power-3 places the placer's buffers on their pins with the sizes that
+the placer gave them (BUFx2 to BUFx5). The models then lie within 0.2 ps of
+the netlist at every port, closer than release 1.0's 1.6 ps. The top's own
+power rose to 20.42 mW. Nearly all of the 0.36 mW lies on the link inputs
+(0.62 to 0.91 mW, 2,064 to 2,573 cells), where the long nets now run behind
+the pinned buffers, with the repeaters and hold cells that repair put on
+them. Hold at FF fell to +6.0 ps.
 
 Ideas that failed
 -----------------
@@ -117,3 +175,24 @@ Ideas that failed
   the estimate's noise, so the margin stays.
 - top-recover-1: ``repair_timing -recover_power 100`` on the top after the
   tree changed no cell.
+
+Hold in flat timing
+-------------------
+
+Release 1.1 also asks for +5 ps of hold at FF in flat timing of the whole
+design, where release 1.0 had +5.3 ps. An input's budget counts from the
+mean clock arrival, and in flat timing that mean takes in the registers of
+all eight tiles, which the tree reaches earlier than most of the top's own.
+On top-power-3's layout the flat run read +1.4 ps at FF from
+``link_data[127]`` into the packet copy, against +6.0 ps at the top alone,
+and 84 ends below +5 ps.
+
+top-hold-1 gave the registers behind the link inputs 14 ps of hold
+uncertainty in repair after the tree and on the routes, 6 ps above the
+constraints, and left the constraints as they are. The link inputs then
+passed in flat timing, but the new tree hung the first register of scan
+chain 37 (``g_row[3].gain_east_s3[18]``) 70 ps after the flat mean at SS,
+and its path from ``scan_in[37]`` read -9.8 ps at SS and -2.3 ps at FF.
+top-hold-2 gives the registers behind the scan inputs 28 ps as well. Their
+hold cells cost no power, because ``scan_in`` stays still in functional
+operation.

@@ -365,6 +365,94 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - 55,113 die
      - `power-2`_
+   * - top-views-1
+     - both
+     - d465edb
+     - ``make signoff`` on the layout of top-power-2: sign-off passes but for the stale record; the top layout check (link register count) and the views check (model 6.4 ps optimistic at 18 link inputs) fail
+     - +69.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `power-2`_
+   * - top-pins-1
+     - ttr_top
+     - not kept
+     - placer's buffers on the input pins, made delay cells: 32,792 cells
+     - +20.2 (routed)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - \-
+     - \-
+     - `power-2`_
+   * - top-pins-2
+     - ttr_top
+     - not kept
+     - feeder registers moved under their pins after global placement: 31,856 cells
+     - +15.7 (routed)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - \-
+     - \-
+     - `power-2`_
+   * - top-pins-3
+     - ttr_top
+     - not kept
+     - a buffer of its own on each such input pin: 32,027 cells
+     - +15.4 (routed)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - \-
+     - \-
+     - `power-2`_
+   * - top-power-3
+     - ttr_top
+     - 6a23c58
+     - placer's buffers on the input pins with their own sizes: own 20.417 mW, models within 0.2 ps
+     - +64.4
+     - 0
+     - +6.0 (FF)
+     - 0
+     - \-
+     - 55,113 die
+     - `power-2`_
+   * - top-hold-1
+     - ttr_top
+     - before d8d6776
+     - repair's hold uncertainty 14 ps at the link registers: flat hold -9.8 ps at SS from ``scan_in[37]``
+     - +63.5 (routed)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - \-
+     - 55,113 die
+     - `power-2`_
+   * - top-hold-2
+     - ttr_top
+     - d8d6776
+     - and 28 ps at the first scan registers; ``--record`` run: SIGNOFF PASS, own power 20.187 mW; flat +34.7/+6.5 ps
+     - +59.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `power-2`_
+   * - release-1.1
+     - both
+     - 0d76e23
+     - release 1.1: ``make signoff`` in a clean checkout, SIGNOFF PASS at both levels at the release bars, every own check and the views pass
+     - +59.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.1`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -386,3 +474,4 @@ Commits are those of the flow and RTL that the run used.
 .. _views-check-1: views_check_1.rst
 .. _power-1: power_1.rst
 .. _power-2: power_2.rst
+.. _release-1.1: release_1_1.rst

@@ -204,3 +204,27 @@ about half of the rise from 61.8% after scan replacement (tile-placed-1) to
 70.9% routed (tile-signoff-2). In the flat run they give the broadcast most
 of its hold margin at FF. On the worst ``walk_break`` path the two hold
 buffers account for 35 ps of its 48.4 ps.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the enable and the broadcast as they are, with two
+changes around them. The breakpoint row copies (``break_s3``) now load only
+when the read bank moves, a bank is written or reset ends, so the gates
+``g_row[k].u_gate_break`` take ``row_enable[k]`` together with that reload
+term, and ``walk_break`` holds through the data words. Each table input of
+the tile now starts at a delay cell on its pin, which gives the hold that two
+hold buffers gave before.
+
+In flat timing of release 1.1's layout (release-1.1, ``make hier-checks``)
+every group passes with no exception. The enable reaches every end with at
+least +177.5 ps of setup at SS and +13.8 ps of hold at FF (the SRAMs'
+``ce_in`` is the thinnest for hold), and the broadcast groups keep between
++285.1 and +347.7 ps of setup at SS and between +48.6 and +64.8 ps of hold
+at FF.
+
+``make hier-cost`` on that layout counts 8,968 of the top's 30,203 cells for
+the copies, clones, row gates and their repeaters, 34.0% of its cell area
+and 28.3% of its signal wire, much as in release 1.0. In the tile the five
+table inputs other than ``tower_data`` now take 622 cells, 560 delay cells
+at the pins, 41 hold buffers and 21 repeaters, against 1,630 before.

@@ -13,11 +13,11 @@ Pins and budgets
 ----------------
 
 The pins are those of the routed layout of release 1.0 (commit 80de4a8),
-which release-1 signed off. A budget is the maximum input or output delay in
+and release 1.1 keeps them. A budget is the maximum input or output delay in
 the SDC, the share of the period that lies outside the block, and every
 minimum is 0. The delays count from the clock as it reaches the block's
-registers (the register nearest the mean arrival, 391.0 ps after the
-``clk`` pin at SS), not from the pin. Sign-off drove every input, ``clk``
+registers (the register nearest the mean arrival, 401.3 ps after the
+``clk`` pin at SS in release 1.1), not from the pin. Sign-off drove every input, ``clk``
 included, from a ``BUFx2_ASAP7_75t_R`` and loaded every output with 10 fF.
 
 ================ ==== ===== ===== ================= =======================
@@ -82,22 +82,21 @@ ps.
 ============================================= ===== ===== ===== ==============
 Figure                                        SS    TT    FF    Run
 ============================================= ===== ===== ===== ==============
-insertion delay, ``clk`` pin to mean register 391.0 286.9 227.7 release-1
-port skew (limit 44.6)                        17.7  11.2  8.5   release-1
-clock pin slew (sign-off limit 60)            \-    37.1  \-    release-1
-insertion delay into tile registers, lowest   364.7 \-    214.5 release-1
-insertion delay into tile registers, highest  396.9 \-    232.8 release-1
-skew through the hierarchy (limit 100)        53.2  \-    30.1  release-1
-tile alone, ``clk`` pin to mean register      169.6 123.7 97.7  tile-signoff-2
+insertion delay, ``clk`` pin to mean register 401.3 295.0 234.6 release-1.1
+port skew (limit 44.6)                        18.9  13.8  10.5  release-1.1
+clock pin slew (sign-off limit 60)            \-    46.8  \-    release-1.1
+insertion delay into tile registers, lowest   375.0 \-    219.8 release-1.1
+insertion delay into tile registers, highest  411.6 \-    244.4 release-1.1
+skew through the hierarchy (limit 100)        55.3  \-    40.6  release-1.1
+tile alone, ``clk`` pin to mean register      167.5 122.7 97.4  release-1.1
 ============================================= ===== ===== ===== ==============
 
-Sign-off measured 35.4 ps of skew over the top's 4,618 clock pins (its
-registers and the clock pins of the tiles and SRAMs) and 11.8 ps over the
-tile's registers (release-1). Skew through the hierarchy takes every
+Sign-off measured 32.4 ps of skew over the top's 4,908 clock pins (its
+registers and the clock pins of the tiles and SRAMs) and 18.1 ps over the
+tile's registers (release-1.1). Skew through the hierarchy takes every
 register of the top and of all eight tiles and the SRAM clock pins
-together. Tiles 2 and 3, the northern pair of the west column, are the
-latest, up to 4 ps after the top's mean, and tile 6 the earliest, 28 ps
-before it (release-1).
+together. Tile 2 is the latest, 5.5 ps after the top's mean, and tile 4 the
+earliest, 31.1 ps before it (release-1.1).
 
 Power
 -----
@@ -112,7 +111,7 @@ straps of 0.544 um every 5.4 um join M8 to the M6 straps of the top's logic
 and of the tiles.
 A tile's supply pins are its own M6 straps, 0.288 um wide, one VDD and one
 VSS strap every 5.4 um, 15 of each. The pads below are those of the routed
-layout of release 1.0.
+layout of release 1.0, which release 1.1 keeps.
 
 ======= ==================== ======================== ====
 Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
@@ -124,15 +123,16 @@ Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
 Each rail may drop 3% in all, 2.5% in the top and 0.5% in a tile. The drop
 analysis took each pad as an ideal source at 12 points, three along each of
 its straps, 252 points for each rail (``signoff/ttr_top.toml``). The figures
-are from release-1.
+are from release-1.1.
 
 =================================== =============== ================ ===================
 Figure                              Top             Tile             Limit
 =================================== =============== ================ ===================
-power at TT, ``workload`` bench run 126.2 mW        8.88 mW          \-
-leakage at TT                       0.58 mW         0.018 mW         \-
-static drop on VDD                  1.29% (9.0 mV)  0.122% (0.85 mV) 2.5% top, 0.5% tile
-static drop on VSS                  1.85% (12.9 mV) 0.127% (0.89 mV) 2.5% top, 0.5% tile
+power at TT, ``workload`` bench run 116.9 mW        8.43 mW          \-
+the top's own cells                 20.19 mW        \-               \-
+leakage at TT                       0.58 mW         0.016 mW         \-
+static drop on VDD                  1.24% (8.7 mV)  0.125% (0.88 mV) 2.5% top, 0.5% tile
+static drop on VSS                  1.49% (10.4 mV) 0.131% (0.92 mV) 2.5% top, 0.5% tile
 =================================== =============== ================ ===================
 
 The top's power takes each tile from its own run. The SRAMs' power is only
@@ -179,14 +179,13 @@ Chains             Length Parity       Registers
 4k+1               596    even, true   chain 1 of tile k
 4k+2               595    odd, inverts chain 2 of tile k
 4k+3               596    even, true   chain 3 of tile k
-32 and 36          575    odd, inverts the top
-33 to 35, 37 to 39 576    even, true   the top
+32 to 39           612    even, true   the top
 ================== ====== ============ =================
 
-The lengths are those of the scan reports of release 1.0. The tile has
-2,382 scan cells and the top 4,606 of its own, 23,662 in all. The own checks
-of release-1 shifted every chain on the routed netlists, each with the
-parity that its length gives.
+The lengths are those of the scan reports of release 1.1. The tile has
+2,382 scan cells and the top 4,896 of its own (release 1.0 had 4,606, before
+the packet copy), 23,952 in all. The own checks of release-1.1 shifted every
+chain on the routed netlists, each with the parity that its length gives.
 
 Hand-off views
 --------------
@@ -261,22 +260,28 @@ which we take to be the interpolation error of the models' tables.
 ============ ====== ======= ============================ ============================
 Level        Corner Ends    Worst setup optimism (ps)    Worst hold optimism (ps)
 ============ ====== ======= ============================ ============================
-``ttr_tile`` SS     1410    0.1                          0.1 (``result_data[1]``)
-``ttr_tile`` FF     1410    0.1                          0.2 (``result_data[16]``)
-``ttr_top``  SS     2390    0.1 (``link_data[876]``)     1.2 (``link_gap``)
-``ttr_top``  FF     2390    0.2 (``link_data[783]``)     1.6 (``link_gap``)
+``ttr_tile`` SS     1410    0.0                          0.1 (``result_data[0]``)
+``ttr_tile`` FF     1410    0.0                          0.1 (``result_data[8]``)
+``ttr_top``  SS     2390    0.2 (``link_data[851]``)     0.1 (``trig_data[122]``)
+``ttr_top``  FF     2390    0.2 (``link_data[123]``)     0.2 (``trig_data[83]``)
 ============ ====== ======= ============================ ============================
 
-The figures are those of release-1, where every item of the check passed.
+The figures are those of release-1.1, where every item of the check passed.
 The top's inputs need a buffer on their pins for the model to hold. A model
 gives each input its net inside the block as one lumped capacitance, so the
 outside driver is timed against the whole load, slower than against the
 routed net, whose resistance hides part of it. On the layout that
 top-signoff-5 signed off, whose input buffers stood some 26 um inside the
-top, the SS model was up to 15.3 ps optimistic for hold at ``link_data``.
-The flow now locks each input buffer on its pin (run record top-margins). 25 inputs got no buffer from the flow,
-among them ``link_enable`` and ``link_gap``, and ``link_gap``, with the
-longest net of these, shows the largest error above.
+top, the SS model was up to 15.3 ps optimistic for hold at ``link_data``,
+and on the first layout of release 1.1, where 76 inputs had their first
+buffer up to 84 um from the pin, 6.4 ps. The flow now places and locks the
+first buffer of every input but ``clk`` on its pin (run records
+"top-margins" and "Power recovery for release 1.1").
+
+The tile's table inputs each start at a delay cell (HB4xp67) locked on the
+pin, and the top's link inputs at a delay cell or, for the 76 inputs that
+the placer had buffered, at that buffer. A tile table pin shows about
+0.95 fF in the tile's models.
 
 Table SRAM
 ----------
@@ -294,11 +299,12 @@ or fast corner and no layout. Sign-off and our flat runs derate its arcs by
 involves an SRAM pin rests on this view and is an estimate. These are the
 ones that matter most:
 
-- The top's worst setup path, +26.5 ps at SS (release-1), runs from
-  ``u_feeder.g_tower[0].tower_s1[80]`` through the packet's CRC check to
-  ``u_walk.u_macro/we_in``, the write enable of the walk SRAM.
-- The enable reaches ``ce_in`` with +213.6 ps of setup at SS and +31.5 ps
-  of hold at FF (release-1, flat).
+- The SRAM write data and write enables leave the packet copy in the
+  feeder strip. The top's worst setup path, +59.4 ps at SS (release-1.1),
+  runs from it through the packet's CRC check to a breakpoint bank's clock
+  gate, and the SRAM write pins have more.
+- The enable reaches ``ce_in`` with +516.2 ps of setup at SS and +13.8 ps
+  of hold at FF (release-1.1, flat).
 - The read data is registered at stage 3 on the SRAM's clock-to-output
   time.
 - Power and drop count 4 mW for each SRAM.
@@ -309,8 +315,8 @@ top must be timed again on them.
 What sign-off did not cover
 ---------------------------
 
-Both levels pass sign-off at the release bars (release-1). These parts of
-the hand-off were not checked there, or only in part.
+Both levels pass sign-off at the release bars (release-1.1). These parts
+of the hand-off were not checked there, or only in part.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +326,9 @@ the hand-off were not checked there, or only in part.
      - What was checked, and what was not
    * - DRC
      - The deck ran 258 rules on 116 of the top's 576 windows and on 36 of
-       the tile's 45 (release-1). Markers in rules that the kit's stock
-       blocks also break were not judged: 70,560 in 16 rules at the top and
-       22,161 in 11 rules in the tile.
+       the tile's 45 (release-1.1). Markers in rules that the kit's stock
+       blocks also break were not judged: 68,145 in 16 rules at the top and
+       21,684 in 10 rules in the tile.
    * - SRAM layout
      - The kit has none. The GDS holds an empty cell, and DRC and LVS took
        the macro as its LEF pins.
@@ -332,16 +338,16 @@ the hand-off were not checked there, or only in part.
        traced to its pins only.
    * - equivalence
      - Proved with ``scan_en`` = 0 only, and without ``scan_out``. Against
-       the RTL, 462 of the top's 20,726 compare points and 293 of the tile's
-       7,166 rest on 20,000 random cycles.
+       the RTL, 463 of the top's 21,596 compare points and 295 of the tile's
+       7,166 rest on 20,000 random cycles (release-1.1).
    * - gate-level simulation
      - Sign-off ran the bench on the synthesized and routed netlists of
-       each level. Our own run (chip-gatesim-1) ran every bench run on the
-       routed top with the routed tile in all eight instances, without
-       cell or wire delays.
+       each level. Our own run (``make chip-gatesim``, release-1.1) ran
+       every bench run on the routed top with the routed tile in all eight
+       instances, without cell or wire delays.
    * - top timing
      - Sign-off timed the top by the tile's timing models. Flat timing
-       across the tiles was run by our own checks (release-1, ``make
+       across the tiles was run by our own checks (release-1.1, ``make
        hier-checks``).
    * - power and drop
      - Activity comes from a run without cell delays, so glitch power is

@@ -122,7 +122,7 @@ Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
 
 Each rail may drop 3% in all, 2.5% in the top and 0.5% in a tile. The drop
 analysis took each pad as an ideal source at 12 points, three along each of
-its straps, 252 points for each rail (``signoff/ttr_top.toml``). The figures
+its straps, 252 points for each rail (``signoff/ttr_top.common.toml``). The figures
 are from release-1.1.
 
 =================================== =============== ================ ===================

@@ -141,7 +141,7 @@ $(TOP_DIR)/reports/%_func.txt $(TOP_DIR)/reports/%_shift.txt &: $(TOP_DIR)/%.odb
 
 # The sign-off configuration's bump feed points against the M9 straps of the final DEF
 top-bumps: $(TOP_DIR)/10_final.def
-	tclsh scripts/top_bump_sources.tcl $< signoff/ttr_top.toml
+	tclsh scripts/top_bump_sources.tcl $< signoff/ttr_top.common.toml
 
 # Floorplan and scan targets
 top-check: $(TOP_DIR)/7_placed.odb

@@ -52,7 +52,7 @@ $(eval $(call tile_step,4_scan_replace,flow/tile_scan_replace.tcl flow/scan_repl
 $(eval $(call tile_step,5_global_place,flow/tile_global_place.tcl,$(TILE_DIR)/4_scan_replace.odb))
 $(eval $(call tile_step,6_scan_stitch,flow/tile_scan_stitch.tcl flow/scan_stitch.tcl flow/write_netlists.tcl,\
   $(TILE_DIR)/5_global_place.odb,$(TILE_DIR)/6_scan_stitch.v $(TILE_DIR)/6_scan_stitch_equiv.v))
-$(eval $(call tile_step,7_placed,flow/tile_detail_place.tcl flow/tile_report_paths.tcl,$(TILE_DIR)/6_scan_stitch.odb,$(TILE_DIR)/7_placed.v))
+$(eval $(call tile_step,7_placed,flow/tile_detail_place.tcl flow/spares.tcl flow/tile_report_paths.tcl,$(TILE_DIR)/6_scan_stitch.odb,$(TILE_DIR)/7_placed.v))
 
 # Clock tree and routing, timed at SS and FF, whose Liberty counts by content
 $(eval $(call tile_step,8_cts,flow/tile_cts.tcl flow/tile_corners.tcl,$(TILE_DIR)/7_placed.odb $(LIBS_FF)))

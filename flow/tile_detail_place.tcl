@@ -2,6 +2,7 @@
 
 source flow/tile_settings.tcl
 source flow/tile_setup.tcl
+source flow/spares.tcl
 
 open_stage 6_scan_stitch
 constrain $func_sdc
@@ -48,6 +49,9 @@ detailed_placement
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Spare cells in the free sites near their grid points
+spare_place
 check_placement
 
 # Functional timing, with scan_en held low again as the mode does

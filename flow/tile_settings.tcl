@@ -71,3 +71,32 @@ set named_paths {
     {result ports}                    {result_data*}
     {clock gate enables}              {*u_icg/ENA}
 }
+
+# spare cells (flow/spares.tcl), inserted after global placement
+# Eight clusters on a grid of two columns and four rows, one in each
+# 20 x 20 um cell of the core, so that no register is more than about 14 um
+# from one. The mix covers what a fix in this tile would need: a register with
+# its next-state logic (scan flops of the design's kind, NAND, NOR, AND-OR and
+# OR-AND), a gate of either polarity (inverters, buffers), a parity bit
+# (XOR, XNOR) and a hold delay (the delay cell that hold repair uses).
+# The cells are LVT as most of the design is; their leakage at TT is about
+# 0.1 uW in all.
+set spare_columns 2
+set spare_rows 4
+set spare_reach 20.0
+set spare_halo 1.08
+set spare_row_width 6.0
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_mix {
+    flop  SDFHx1_ASAP7_75t_L  2 lo
+    inv   INVx2_ASAP7_75t_L   2 lo
+    buf   BUFx2_ASAP7_75t_L   2 lo
+    delay HB4xp67_ASAP7_75t_R 2 lo
+    nand2 NAND2x1_ASAP7_75t_L 2 hi
+    nor2  NOR2x1_ASAP7_75t_L  2 lo
+    ao21  AO21x1_ASAP7_75t_L  1 hi
+    oa21  OA21x2_ASAP7_75t_L  1 lo
+    xor2  XOR2x1_ASAP7_75t_L  1 lo
+    xnor2 XNOR2x1_ASAP7_75t_L 1 hi
+}

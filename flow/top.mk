@@ -72,7 +72,7 @@ $(eval $(call top_step,4_scan_replace,flow/top_scan_replace.tcl flow/scan_replac
 $(eval $(call top_step,5_global_place,flow/top_global_place.tcl,$(TOP_DIR)/4_scan_replace.odb))
 $(eval $(call top_step,6_scan_stitch,flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/write_netlists.tcl,\
   $(TOP_DIR)/5_global_place.odb,$(TOP_DIR)/6_scan_stitch.v $(TOP_DIR)/6_scan_stitch_equiv.v))
-$(eval $(call top_step,7_placed,flow/top_detail_place.tcl,$(TOP_DIR)/6_scan_stitch.odb,$(TOP_DIR)/7_placed.v))
+$(eval $(call top_step,7_placed,flow/top_detail_place.tcl flow/spares.tcl,$(TOP_DIR)/6_scan_stitch.odb,$(TOP_DIR)/7_placed.v))
 $(eval $(call top_step,8_global_route,flow/top_global_route.tcl $(ROUTE_HOOKS),$(TOP_DIR)/7_placed.odb,\
   $(TOP_DIR)/8_global_route.guide $(TOP_DIR)/reports/crowded.txt))
 

@@ -112,6 +112,20 @@ proc rising_arrival {pin scene} {
     list $early $late
 }
 
+# A spare flop that is still free holds its clock pin on its cluster's low
+# tie and drives nothing, so no clock reaches it. Once a fix connects it, it
+# counts as a register again.
+proc free_spare_flop {pin} {
+    set inst [$pin instance]
+    if {![string match spare_c*_flop_* [get_full_name $inst]]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || ![string match spare_c*_lo [get_full_name $net]]} { return 0 }
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[get_nets -quiet -of_objects $output] ni {"" NULL}} { return 0 }
+    }
+    return 1
+}
+
 # Clock arrival at the top's registers, the tiles' registers (pin and model)
 # and the SRAM clock pins, at each corner, into reports/NAME_clock.txt. The
 # spread is that of the midpoints between early and late arrival.
@@ -124,6 +138,7 @@ proc report_clock_groups {name} {
         set groups [dict create "top registers" {} "tile registers" {} "SRAM pins" {}]
         foreach pin [all_registers -clock_pins -edge_triggered] {
             if {[[[$pin instance] cell] name] in [list $::tile_master $::sram_master]} continue
+            if {[free_spare_flop $pin]} continue
             dict lappend groups "top registers" [rising_arrival $pin $corner]
         }
         foreach inst [$block getInsts] {

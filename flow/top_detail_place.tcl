@@ -3,6 +3,7 @@
 source flow/top_settings.tcl
 set corners {SS FF}
 source flow/top_setup.tcl
+source flow/spares.tcl
 
 open_stage 6_scan_stitch
 constrain $func_sdc
@@ -96,6 +97,9 @@ repair_timing -setup -setup_margin $setup_margin
 # hold again.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Spare cells in the free sites near their grid points
+spare_place
 check_placement
 
 # Functional timing, with scan_en held low again as the mode does

@@ -89,3 +89,29 @@ set scan_in_hold_uncertainty 28
 set place_density 0.55
 set setup_margin 0
 set hold_margin 0
+
+# spare cells (flow/spares.tcl), inserted after global placement
+# The core is cut into four columns and twelve rows, about 38 x 30 um, and
+# each cell of that grid that holds registers of the top gets a cluster at its
+# centre, or beside the macro that covers it: 25 clusters in the feeder strip,
+# the spine and the merge strip, with no register more than about 24 um from
+# one. The mix is the tile's, with one buffer, NAND and NOR fewer.
+set spare_columns 4
+set spare_rows 12
+set spare_reach 25.0
+set spare_halo 1.08
+set spare_row_width 6.0
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_mix {
+    flop  SDFHx1_ASAP7_75t_L  2 lo
+    inv   INVx2_ASAP7_75t_L   2 lo
+    buf   BUFx2_ASAP7_75t_L   1 lo
+    delay HB4xp67_ASAP7_75t_R 2 lo
+    nand2 NAND2x1_ASAP7_75t_L 1 hi
+    nor2  NOR2x1_ASAP7_75t_L  1 lo
+    ao21  AO21x1_ASAP7_75t_L  1 hi
+    oa21  OA21x2_ASAP7_75t_L  1 lo
+    xor2  XOR2x1_ASAP7_75t_L  1 lo
+    xnor2 XNOR2x1_ASAP7_75t_L 1 hi
+}

@@ -2,7 +2,9 @@
 
 source flow/tile_settings.tcl
 source flow/tile_setup.tcl
+source scripts/check_spares.tcl
 read_db $::env(CHECK_DB)
+spare_fault
 
 # Targets of the specification
 set target_utilization 0.62
@@ -54,13 +56,16 @@ verdict outline [expr {abs($aspect - $target_aspect) <= 0.005 * $target_aspect}]
 
 # Utilization
 set cell_area 0
+set spare_area 0
 set cells 0
 set placed 0
 set outside 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
     if {[$master getType] eq "CORE_WELLTAP"} continue
     incr cells
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
@@ -69,13 +74,15 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} { incr outside }
 }
-set used [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set used [expr {$cell_area / $core_area}]
 if {$placed < $cells / 2} {
     verdict utilization [expr {abs($used - $target_utilization) <= $utilization_tolerance}] \
         [format "%.2f%% of the core at the floorplan, cells and taps" [expr {100 * $used}]]
 } else {
     verdict utilization [expr {$used <= $placed_ceiling}] \
-        [format "%.2f%% of the core placed, ceiling %.0f%%" [expr {100 * $used}] [expr {100 * $placed_ceiling}]]
+        [format "%.2f%% of the core placed, ceiling %.0f%%: own logic %.2f%%, spares %.2f%%" [expr {100 * $used}] \
+             [expr {100 * $placed_ceiling}] [expr {100 * ($cell_area - $spare_area) / $core_area}] [expr {100 * $spare_area / $core_area}]]
 }
 
 # Threshold mix
@@ -186,6 +193,9 @@ dict for {name y} $heights {
 }
 verdict pin_groups [expr {![llength $mixed]}] "[dict size $spans] groups [join [lrange $mixed 0 4] {; }]"
 
+# Spares
+spare_verdict
+
 # Scan chains
 # Each chain is followed from its scan input through SI and QN, across the
 # buffers and inverter pairs that repair has put in, to the gate before its
@@ -235,6 +245,8 @@ set scan_cells 0
 set stitched 0
 foreach inst [$block getInsts] {
     if {![string match ${scan_stem}_* [[$inst getMaster] getName]]} continue
+    # Spare flops stay out of the chains
+    if {[string match spare_* [$inst getName]]} continue
     incr scan_cells
     if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
 }
@@ -285,7 +297,10 @@ if {!$stitched} {
         }]
         if {"${scan_out_port}\[$chain\]" ni $out_reached} { lappend faults "chain $chain does not reach ${scan_out_port}\[$chain\]" }
     }
-    if {[dict size $seen] != $scan_cells} { lappend faults "[expr {$scan_cells - [dict size $seen]}] scan cells on no chain" }
+    set chained_spares [lsearch -all -inline -glob [dict keys $seen] spare_*]
+    if {[llength $chained_spares]} { lappend faults "spares on a chain: [lrange $chained_spares 0 2]" }
+    set unchained [expr {$scan_cells - [dict size $seen] + [llength $chained_spares]}]
+    if {$unchained} { lappend faults "$unchained scan cells on no chain" }
     if {[llength $lengths]} {
         set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
         if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { lappend faults "unequal lengths" }

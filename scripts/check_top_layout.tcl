@@ -4,7 +4,9 @@
 
 source flow/top_settings.tcl
 source flow/top_setup.tcl
+source scripts/check_spares.tcl
 read_db $::env(CHECK_DB)
+spare_fault
 
 # Targets of the specification
 set target_tiles 8
@@ -419,8 +421,9 @@ for {set chain 0} {$chain < $target_chain_first} {incr chain} {
     if {![reaches $enable_net "u_tile$tile/$scan_enable_port"]} { lappend faults "u_tile$tile has no $scan_enable_port" }
 }
 set scan_cells 0
+# Spare flops stay out of the chains
 foreach inst [$block getInsts] {
-    if {[string match ${scan_stem}_* [[$inst getMaster] getName]]} { incr scan_cells }
+    if {[string match ${scan_stem}_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_cells }
 }
 set lengths {}
 set seen [dict create]
@@ -459,10 +462,16 @@ for {set chain $target_chain_first} {$chain < $target_chain_first + $target_chai
     }
     if {![reaches [[$end findITerm Y] getNet] "${scan_out_port}\[$chain\]"]} { lappend faults "chain $chain does not reach ${scan_out_port}\[$chain\]" }
 }
-if {[dict size $seen] != $scan_cells} { lappend faults "[expr {$scan_cells - [dict size $seen]}] of $scan_cells scan cells on no chain" }
+set chained_spares [lsearch -all -inline -glob [dict keys $seen] spare_*]
+if {[llength $chained_spares]} { lappend faults "spares on a chain: [lrange $chained_spares 0 2]" }
+set unchained [expr {$scan_cells - [dict size $seen] + [llength $chained_spares]}]
+if {$unchained} { lappend faults "$unchained of $scan_cells scan cells on no chain" }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { lappend faults "unequal lengths" }
 verdict scan_chains [expr {![llength $faults]}] "top chains $target_chain_first to [expr {$target_chain_first + $target_chains - 1}],\
  lengths $lengths [join [lrange $faults 0 5] {; }]"
+
+# Spares
+spare_verdict
 
 puts [join $lines \n]
 set report [open $top_dir/reports/check_[file rootname [file tail $::env(CHECK_DB)]].txt w]

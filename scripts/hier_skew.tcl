@@ -14,9 +14,29 @@ foreach tile $tiles {
 dict set groups top {}
 dict set groups sram {}
 set sram_names [lmap sram $srams { get_full_name $sram }]
+
+# A free spare flop holds its clock pin on its cluster's low tie and drives
+# nothing, so no clock reaches it. A spare flop that a fix has connected
+# counts as a sink again.
+proc free_spare_flop {pin} {
+    set inst [$pin instance]
+    if {![string match *spare_c*_flop_* [get_full_name $inst]]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || ![string match *spare_c*_lo [get_full_name $net]]} { return 0 }
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[get_nets -quiet -of_objects $output] ni {"" NULL}} { return 0 }
+    }
+    return 1
+}
+
+set free_spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     if {[file dirname $name] in $sram_names} continue
+    if {[free_spare_flop $pin]} {
+        incr free_spares
+        continue
+    }
     set group [expr {[regexp {^(u_tile\d+)/} $name -> owner] ? $owner : "top"}]
     dict lappend groups $group $pin
 }
@@ -44,7 +64,7 @@ dict for {group pins} $groups {
     dict set arrivals $group $times
 }
 
-set detail "[llength $unclocked] sinks without a clock arrival"
+set detail "[llength $unclocked] sinks without a clock arrival, $free_spares free spare flops left out"
 if {[llength $unclocked]} { append detail ", first [join [lrange $unclocked 0 4] {, }]" }
 verdict [expr {![llength $unclocked]}] "unclocked sinks" $detail
 

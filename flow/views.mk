@@ -5,7 +5,7 @@ VIEWS_WORK = $(BUILD)/views_check
 VIEW_LEVELS = ttr_tile ttr_top
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
-VIEW_NAMES = $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).v $(level)_physical.v \
+VIEW_NAMES = $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).v $(level)_physical.v $(level)_spares.csv \
   $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(level)_$(mode).sdc))
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
@@ -37,8 +37,8 @@ $(TOP_DIR)/stamps/model_$(1): $(TOP_DIR)/10_final.odb $(TILE_LIB_$(1)) flow/top_
 endef
 $(foreach corner,SS TT FF,$(eval $(call top_model,$(corner))))
 
-# Netlists with physical cells, and the constraints of each mode as timed on
-# the routed level
+# Netlists with physical cells, spare cell tables, and the constraints of
+# each mode as timed on the routed level
 # $(call level_views,LEVEL,DIR,STAMP,SETUP)
 define level_views
 $(2)/views/ttr_$(1)_physical.v: $(2)/stamps/physical_netlist
@@ -46,6 +46,13 @@ $(2)/views/ttr_$(1)_physical.v: $(2)/stamps/physical_netlist
 	LEVEL=$(1) $$(call layout,flow/physical_netlist.tcl,$(2)/logs/physical_netlist.log)
 
 $(2)/stamps/physical_netlist: $(2)/10_final.odb flow/physical_netlist.tcl $(4) FORCE
+	$$(call content_stamp,$(3))
+
+$(2)/views/ttr_$(1)_spares.csv: $(2)/stamps/spare_table
+	@mkdir -p $(2)/views $(2)/logs
+	SPARE_DB=$(2)/10_final.odb SPARE_TABLE=$$@ $$(call layout,scripts/spare_table.tcl,$(2)/logs/spare_table.log)
+
+$(2)/stamps/spare_table: $(2)/10_final.odb scripts/spare_table.tcl FORCE
 	$$(call content_stamp,$(3))
 
 $(foreach mode,$(VIEW_MODES),
@@ -72,7 +79,7 @@ endef
 $(foreach level,tile top,\
   $(eval $(call view_copy,ttr_$(level).gds,$(call level_dir,$(level))/10_final.gds))\
   $(eval $(call view_copy,ttr_$(level).v,$(call level_dir,$(level))/10_final.v))\
-  $(foreach name,ttr_$(level).lef ttr_$(level)_physical.v $(foreach corner,$(VIEW_CORNERS),ttr_$(level)_$(corner).lib \
+  $(foreach name,ttr_$(level).lef ttr_$(level)_physical.v ttr_$(level)_spares.csv $(foreach corner,$(VIEW_CORNERS),ttr_$(level)_$(corner).lib \
       ttr_$(level)_$(corner).spef) $(foreach mode,$(VIEW_MODES),ttr_$(level)_$(mode).sdc),\
     $(eval $(call view_copy,$(name),$(call level_dir,$(level))/views/$(name)))))
 
@@ -108,7 +115,7 @@ define level_sessions
 	  VIEWS_SLACKS=$(VIEWS_WORK)/$(1)_$(corner)_netlist_slacks.txt VIEWS_FUNC_SDC=constraints/$(1)_func.sdc))
 endef
 
-VIEWS_REPORTS = files read gds $(foreach level,$(VIEW_LEVELS),$(foreach session,ss ff tt physical ss_model ff_model,$(level)_$(session)))
+VIEWS_REPORTS = files read gds spares $(foreach level,$(VIEW_LEVELS),$(foreach session,ss ff tt physical ss_model ff_model,$(level)_$(session)))
 
 views-check:
 	@rm -rf $(VIEWS_WORK) && mkdir -p $(VIEWS_WORK)
@@ -119,6 +126,8 @@ views-check:
 	echo "views check: gds"; \
 	$(PYTHON_EXE) scripts/views_gds.py --views $(VIEWS_DIR) --report $(VIEWS_WORK)/gds.txt > $(VIEWS_WORK)/gds.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/gds.log; status=1; }; \
+	echo "views check: spares"; \
+	tclsh scripts/views_spares.tcl $(VIEWS_DIR) $(VIEWS_WORK)/spares.txt $(VIEW_LEVELS) || status=1; \
 	$(foreach level,$(VIEW_LEVELS),$(call level_sessions,$(level))) \
 	tclsh scripts/views_summary.tcl $(VIEWS_DIR)/check.txt $(addprefix $(VIEWS_WORK)/,$(addsuffix .txt,$(VIEWS_REPORTS))) \
 	  || status=1; \

@@ -14,7 +14,7 @@ proc sha256 {file} {
 # What a view is, from its name
 proc describe {file} {
     set name [file tail $file]
-    if {![regexp {^ttr_(tile|top)(?:_(ss|tt|ff|func|shift|physical))?\.(\w+)$} $name -> level part kind]} {
+    if {![regexp {^ttr_(tile|top)(?:_(ss|tt|ff|func|shift|physical|spares))?\.(\w+)$} $name -> level part kind]} {
         return "unknown view"
     }
     switch -- $kind,$part {
@@ -35,6 +35,13 @@ proc describe {file} {
         }
         spef,ss - spef,tt - spef,ff {
             return "parasitics of the routed $level for [string toupper $part] (one set of extraction rules serves every corner)"
+        }
+        csv,spares {
+            set handle [open $file]
+            set lines [split [string trim [read $handle]] \n]
+            close $handle
+            set counts [expr {[regexp {^# (clusters \d+, spares \d+, ties \d+, used \d+)$} [lindex $lines end] -> value] ? $value : "no counts"}]
+            return "spare cells of the routed $level by cluster, with their places and state ($counts)"
         }
         sdc,func - sdc,shift {
             return "$part mode constraints of the $level as timed on its routed layout, from constraints/ttr_${level}_$part.sdc"

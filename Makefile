@@ -112,3 +112,4 @@ include flow/hier.mk
 include flow/gatesim.mk
 include flow/views.mk
 include flow/power.mk
+include flow/eco.mk

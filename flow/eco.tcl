@@ -1,0 +1,178 @@
+# Metal-only ECO on a routed level: spares picked by place, pins moved between
+# nets, and the touched nets routed again
+#
+# A patch (eco/NAME/patch.tcl) is a script of eco_* calls. It may connect
+# spares and move pins between nets, but never creates, removes, moves or
+# resizes a cell, so that every base layer stays as it was.
+
+set ::eco_nets {}
+set ::eco_spares {}
+
+proc eco_fail {message} {
+    error "eco: $message"
+}
+
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { eco_fail "no instance $name" }
+    return $inst
+}
+
+proc eco_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { eco_fail "no net $name" }
+    return $net
+}
+
+proc eco_iterm {inst_name pin} {
+    set iterm [[eco_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} { eco_fail "no pin $pin on $inst_name" }
+    return $iterm
+}
+
+proc eco_touch {net} {
+    if {$net ne "NULL" && $net ni $::eco_nets} { lappend ::eco_nets $net }
+}
+
+# Spares
+# A spare is free while every signal input is on a tie net of its own
+# cluster and no output is connected.
+proc eco_cluster {inst} {
+    if {![regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} { eco_fail "[$inst getName] is not a spare" }
+    return $cluster
+}
+
+proc eco_spare_free {inst} {
+    set cluster [eco_cluster $inst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} { return 0 }
+        } elseif {$net eq "NULL" || [$net getName] ni [list ${cluster}_lo ${cluster}_hi]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc eco_distance_um {inst x y} {
+    lassign [eco_centre $inst] cx cy
+    expr {hypot($cx - $x, $cy - $y) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# The free spare of KIND nearest to the instance NEAR, within REACH um
+proc eco_pick_spare {kind near {reach ""}} {
+    if {$reach eq ""} { set reach $::spare_reach }
+    lassign [eco_centre [eco_inst $near]] x y
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_c*_${kind}_* [$inst getName]]} continue
+        if {$inst in $::eco_spares || ![eco_spare_free $inst]} continue
+        set distance [eco_distance_um $inst $x $y]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    if {$best eq ""} { eco_fail "no free spare of kind $kind" }
+    lassign $best distance inst
+    if {$distance > $reach} {
+        eco_fail [format "the nearest free $kind spare, %s, is %.1f um from $near, over %.1f um" [$inst getName] $distance $reach]
+    }
+    puts [format "eco: %s for %s, %.1f um away" [$inst getName] $near $distance]
+    eco_take $inst
+    return $inst
+}
+
+# A spare named by the patch, refused if used or farther than REACH um from NEAR
+proc eco_use_spare {name near {reach ""}} {
+    if {$reach eq ""} { set reach $::spare_reach }
+    set inst [eco_inst $name]
+    eco_cluster $inst
+    if {$inst in $::eco_spares || ![eco_spare_free $inst]} { eco_fail "$name is already used" }
+    lassign [eco_centre [eco_inst $near]] x y
+    set distance [eco_distance_um $inst $x $y]
+    if {$distance > $reach} { eco_fail [format "$name is %.1f um from $near, over %.1f um" $distance $reach] }
+    eco_take $inst
+    return $inst
+}
+
+# Takes the spare off its ties: its inputs are left for the patch to connect.
+proc eco_take {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        $net setDoNotTouch 0
+        eco_touch $net
+        $iterm disconnect
+    }
+    lappend ::eco_spares $inst
+}
+
+# Connections
+proc eco_connect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        eco_touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    eco_touch $net
+    $inst setDoNotTouch $kept
+}
+
+# A one-input spare (buffer or delay cell) put in front of the load pin
+# LOAD: the load moves to a new net that the spare drives, and the spare's
+# input joins the load's old net.
+proc eco_insert_before {load spare} {
+    set net [$load getNet]
+    if {$net eq "NULL"} { eco_fail "[[$load getInst] getName]/[[$load getMTerm] getName] is not connected" }
+    set inputs {}
+    set output ""
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { set output $iterm } else { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1 || $output eq ""} { eco_fail "[$spare getName] is not a one-input cell" }
+    set name [$spare getName]_out
+    set new [odb::dbNet_create [ord::get_db_block] $name]
+    if {$new eq "NULL"} { eco_fail "net $name exists" }
+    eco_connect [lindex $inputs 0] $net
+    eco_connect $output $new
+    eco_connect $load $new
+    $spare setDoNotTouch 1
+    return $new
+}
+
+# Routing of the touched nets
+# Their wires go, the global route adds guides for them alone, and the
+# detailed route keeps every sound wire of the rest.
+proc eco_route {top_layer drc_report} {
+    foreach net $::eco_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -top_routing_layer $top_layer
+}
+
+proc eco_summary {report} {
+    set lines [list "spares used: [llength $::eco_spares]"]
+    foreach inst $::eco_spares {
+        lappend lines "  [$inst getName] ([[$inst getMaster] getName])"
+    }
+    lappend lines "nets touched: [llength $::eco_nets]"
+    foreach net $::eco_nets {
+        lappend lines "  [$net getName]"
+    }
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}

@@ -15,10 +15,12 @@ estimate_parasitics -placement
 # The tree runs from clk through the 29 clock gates to every flop. Its skew
 # is bounded because every port of the tile reads or drives a register, and
 # those registers must stay near the mean arrival that the port budgets count
-# from.
+# from. A leaf cluster may span 30 um: at 20 um the diameter and not the
+# 24-sink limit bounded the clusters, which took about 200 leaf buffers for
+# 2,382 registers.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 20 {*}$::step_options(clock_tree)
+    -sink_clustering_size 24 -sink_clustering_max_diameter 30 {*}$::step_options(clock_tree)
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

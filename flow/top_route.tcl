@@ -54,6 +54,72 @@ foreach hook $::env(ROUTED_HOOKS) {
     source $hook
 }
 
+# Slew limits that the repair left
+# A long net into a small cell can keep its slew over the limit through every
+# round of the repair on extracted wires: rebuffer5563/A read 0.34 ns at
+# sign-off on the first layout with spares, from a 146 um net. Each such load
+# gets a buffer halfway between its driver and itself, and only the two nets
+# that it splits are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+sta::with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+set slow_loads {}
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {$pin ni $slow_loads} { lappend slow_loads $pin }
+}
+if {[llength $slow_loads]} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    global_route -start_incremental
+    set split_nets {}
+    set index 0
+    foreach pin $slow_loads {
+        set slash [string last / $pin]
+        set load [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+        set net [$load getNet]
+        set driver_box ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver_box [[$iterm getInst] getBBox] }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set driver_box [$bterm getBBox] }
+        }
+        if {$driver_box eq ""} { error "route: no driver for $pin" }
+        set load_box [[$load getInst] getBBox]
+        set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
+        set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
+        set buffer [odb::dbInst_create $block $buffer_master slew_buffer_$index]
+        set new_net [odb::dbNet_create $block slew_net_$index]
+        incr index
+        set kept [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect $new_net
+        [$load getInst] setDoNotTouch $kept
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend split_nets $net $new_net
+        puts "route: slew buffer on $pin"
+    }
+    global_connect
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $top_dir/reports/9_route_slew_drc.rpt -top_routing_layer $top_layer
+}
+
 # ASAP7 has no antenna rules, so this must find nothing.
 set antenna_violations [check_antennas -report_file $top_dir/reports/9_antenna.rpt]
 if {$antenna_violations} { error "route: $antenna_violations antenna violations" }

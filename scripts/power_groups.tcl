@@ -253,6 +253,11 @@ proc add_to {table key inst} {
 foreach inst [$block getInsts] {
     set master [master_of $inst]
     if {[regexp $physical_pattern $master] || [is_block $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        add_to groups "spare cells and their ties" $inst
+        dict incr makers "spare cells and their ties|spare"
+        continue
+    }
     if {[dict exists $clock_cells $inst]} {
         add_to groups "clock tree" $inst
         dict incr makers "clock tree|[maker_of $inst]"
@@ -277,6 +282,11 @@ lappend lines "[$block getName], power from $source"
 lappend lines [format "instances with power %d, cells without a power row %d" $read_lines $unpowered]
 lappend lines [format "cells' power %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
                    [lindex $total_power 3] {*}[lrange $total_power 0 2]]
+if {[dict exists $groups "spare cells and their ties"]} {
+    lassign [dict get $groups "spare cells and their ties"] count values
+    lappend lines [format "spare cells and their ties %d, leakage %.3f uW, total %.3f uW" $count \
+                       [expr {1000 * [lindex $values 2]}] [expr {1000 * [lindex $values 3]}]]
+}
 proc table {title sums {with_makers 0}} {
     lappend ::lines "" $title
     lappend ::lines [format "%-46s %6s %9s %9s %9s %9s  %s" group cells "total mW" "int mW" "sw mW" "wire um" \

@@ -132,3 +132,8 @@ views-check:
 	tclsh scripts/views_summary.tcl $(VIEWS_DIR)/check.txt $(addprefix $(VIEWS_WORK)/,$(addsuffix .txt,$(VIEWS_REPORTS))) \
 	  || status=1; \
 	exit $$status
+
+# The spare tables come with each level's final layout, since sign-off holds
+# the committed copies in doc/spares to them
+tile-final: $(TILE_DIR)/views/ttr_tile_spares.csv
+top-final: $(TOP_DIR)/views/ttr_top_spares.csv

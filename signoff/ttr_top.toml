@@ -11,3 +11,8 @@ name = "ttr_tile"
 lef = "build/ttr_tile/views/ttr_tile.lef"
 gds = "build/ttr_tile/views/ttr_tile.gds"
 lib = { slow = "build/ttr_tile/views/ttr_tile_ss.lib", typical = "build/ttr_tile/views/ttr_tile_tt.lib", fast = "build/ttr_tile/views/ttr_tile_ff.lib" }
+
+# the committed table of spare cells is the one that the routed top gives
+[[rebuilt]]
+committed = "doc/spares/ttr_top_spares.csv"
+built = "build/ttr_top/views/ttr_top_spares.csv"

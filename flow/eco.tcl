@@ -162,6 +162,41 @@ proc eco_route {top_layer drc_report} {
     detailed_route -output_drc $drc_report -top_routing_layer $top_layer
 }
 
+# Slack of the ends that a patch names, before the edit and after the route
+set ::eco_watched {}
+proc eco_end_slack {pin} {
+    set slacks {}
+    foreach {scene side} {SS max FF min} {
+        set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.1f [expr {[$path slack] * 1e12}]]}]
+    }
+    return $slacks
+}
+
+proc eco_sta_pin {name} {
+    set pin [get_pins -quiet [string map {\\ \\\\} $name]]
+    if {[llength $pin] != 1} { eco_fail "the timer finds [llength $pin] pins named $name" }
+    return $pin
+}
+
+proc eco_watch {inst_name pin} {
+    set name "$inst_name/$pin"
+    eco_iterm $inst_name $pin
+    lappend ::eco_watched $name [eco_end_slack [eco_sta_pin $name]]
+}
+
+proc eco_report_watched {report} {
+    set lines [list [format "%-50s %12s %12s %12s %12s" end "setup SS" "after" "hold FF" "after"]]
+    foreach {name before} $::eco_watched {
+        set after [eco_end_slack [eco_sta_pin $name]]
+        lappend lines [format "%-50s %12s %12s %12s %12s" $name [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+    }
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}
+
 proc eco_summary {report} {
     set lines [list "spares used: [llength $::eco_spares]"]
     foreach inst $::eco_spares {

@@ -50,3 +50,4 @@ read_spef $tile_dir/10_final.spef
 constrain $func_sdc
 set_propagated_clock [all_clocks]
 report_corners eco_after
+eco_report_watched $tile_dir/reports/eco_ends.txt

@@ -54,3 +54,4 @@ constrain $func_sdc
 clock_wire_rc
 set_propagated_clock [all_clocks]
 report_corners eco_after
+eco_report_watched $top_dir/reports/eco_ends.txt

@@ -1,0 +1,70 @@
+Metal-only ECOs
+===============
+
+Each folder here is one change to a routed level that keeps every base layer:
+the cells, their places and the fill stay, and only wires and vias change.
+The change uses the spare cells that both levels carry (see the integration
+notes, section "Spare cells").
+
+A folder holds:
+
+================ ===============================================================
+File             Content
+================ ===============================================================
+``patch.tcl``    the edit, as a script on the routed database
+``ttr_tile.toml`` sign-off configuration of an ECO on the tile
+``ttr_top.toml`` sign-off configuration of the top, on the ECO's layout or views
+================ ===============================================================
+
+Running one
+-----------
+
+``make tile-eco ECO=NAME`` or ``make top-eco ECO=NAME`` rebuilds the level's
+routed database from this checkout if needed, applies ``eco/NAME/patch.tcl``,
+routes the touched nets again and writes ``build/eco/NAME/ttr_LEVEL`` with the
+final database, DEF, GDS, netlist, parasitics and views. A tile ECO also
+merges the new tile into the top's GDS (``build/eco/NAME/chip/ttr_top.gds``),
+and ``make tile-eco-checks ECO=NAME`` repeats the flat timing and the chip
+netlist run on the new tile views. Sign-off then runs on the folder's
+configurations, for example::
+
+    make tile-eco ECO=tile_hold
+    signoff run eco/tile_hold/ttr_tile.toml
+    signoff run eco/tile_hold/ttr_top.toml
+    make tile-eco-checks ECO=tile_hold
+
+The configurations include the level's limits and shared settings, so the
+limits and goals are those of the base layout. Their ``[frozen]`` table starts
+from the base's routed DEF and keeps ``base_layers``, ``pins`` and
+``outline``. A tile ECO's top configuration also keeps the top's netlist and
+every metal layer, since the top's own layout does not change.
+
+Writing a patch
+---------------
+
+A patch is a short script of the procedures in ``flow/eco.tcl``:
+
+=========================================== =================================================
+Procedure                                   Effect
+=========================================== =================================================
+``eco_pick_spare KIND NEAR ?REACH?``        the free spare of a kind nearest to instance
+                                            NEAR, taken off its ties; fails if none is free
+                                            within REACH um (the level's cluster reach)
+``eco_use_spare NAME NEAR ?REACH?``         a named spare, refused if used or too far
+``eco_insert_before PIN SPARE``             a one-input spare put in front of a load pin
+``eco_connect PIN NET``                     a pin moved onto a net
+``eco_iterm INSTANCE PIN``, ``eco_net NAME`` lookups that fail on a missing name
+=========================================== =================================================
+
+Every net whose pins change is routed again: its wires are removed, the global
+route adds guides for it alone, and the detailed route keeps the sound wires
+of all other nets. The stage fails on any violation of the routing rules.
+A patch may not create, remove, move or resize a cell; sign-off's frozen check
+fails if it does.
+
+Rehearsals
+----------
+
+``tile_hold`` and ``top_hold`` raise the worst hold end at FF of each level by
+a spare delay cell, with the function unchanged. Their runs are recorded in
+``runs/eco_rehearsal_1.rst``.

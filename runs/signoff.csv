@@ -2,31 +2,31 @@ name,figure,value
 ttr_tile,bench_cycles,3007
 ttr_tile,bench_latency_cycles,12
 ttr_tile,bench_towers_per_crossing,192
-ttr_tile,cell_area_um2,2114.03
+ttr_tile,cell_area_um2,2132.66
 ttr_tile,core_area_um2,3150.45
 ttr_tile,die_area_um2,3280.5
 ttr_tile,excepted_endpoints,0
 ttr_tile,exceptions,2
-ttr_tile,hold_slack_ns,0.010629
+ttr_tile,hold_slack_ns,0.011046
 ttr_tile,period_ns,0.891
-ttr_tile,power_mw,8.43099
-ttr_tile,setup_slack_ns,0.03905
+ttr_tile,power_mw,8.43771
+ttr_tile,setup_slack_ns,0.029511
 ttr_tile,synth_cells,11469
 ttr_tile,timed_endpoints,9630
-ttr_tile,wire_length_um,72844.5
+ttr_tile,wire_length_um,72006.9
 ttr_top,bench_cycles,3007
 ttr_top,bench_latency_cycles,12
 ttr_top,bench_towers_per_crossing,192
-ttr_top,cell_area_um2,4280.06
+ttr_top,cell_area_um2,4472.76
 ttr_top,core_area_um2,54010.2
 ttr_top,die_area_um2,55113
 ttr_top,excepted_endpoints,0
 ttr_top,exceptions,2
-ttr_top,hold_slack_ns,0.00587
-ttr_top,own_power_mw,20.187
+ttr_top,hold_slack_ns,0.005857
+ttr_top,own_power_mw,20.4484
 ttr_top,period_ns,0.891
-ttr_top,power_mw,116.938
-ttr_top,setup_slack_ns,0.059415
-ttr_top,synth_cells,11283
+ttr_top,power_mw,117.262
+ttr_top,setup_slack_ns,0.023513
+ttr_top,synth_cells,11277
 ttr_top,timed_endpoints,33104
-ttr_top,wire_length_um,732661
+ttr_top,wire_length_um,738781

@@ -1,10 +1,10 @@
 include = ["signoff/ttr_top.limits.toml", "signoff/ttr_top.common.toml"]
 name = "ttr_top-eco-tile_hold"
 
-# The top's own layout of the base, with the tile ECO's GDS merged in
+# The top's own layout of the base, copied, with the tile ECO's GDS merged in
 [files]
 synth = "build/ttr_top/1_synth.v"
-def = "build/ttr_top/10_final.def"
+def = "build/eco/tile_hold/chip/ttr_top.def"
 gds = "build/eco/tile_hold/chip/ttr_top.gds"
 
 # the tile after its ECO, by its own views

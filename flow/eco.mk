@@ -71,13 +71,7 @@ $(foreach corner,$(TILE_CORNERS),$(eval $(call eco_tile_model,$(corner))))
 # new tile's GDS
 ECO_CHIP_DIR = $(ECO_DIR)/chip
 
-tile-eco: $(ECO_CHIP_DIR)/ttr_top.gds $(ECO_CHIP_DIR)/ttr_top.def
-
-# The top's DEF goes into the folder as it is, so that sign-off's frozen
-# check can hold it against the base's.
-$(ECO_CHIP_DIR)/ttr_top.def: $(TOP_DIR)/10_final.def
-	@mkdir -p $(ECO_CHIP_DIR)
-	cp $< $@
+tile-eco: $(ECO_CHIP_DIR)/ttr_top.gds
 
 $(ECO_CHIP_DIR)/ttr_top.gds: $(ECO_CHIP_DIR)/stamps/gds
 	@mkdir -p $(ECO_CHIP_DIR)/logs

@@ -93,7 +93,7 @@ set hold_margin 0
 # spare cells (flow/spares.tcl), inserted after global placement
 # The core is cut into four columns and twelve rows, about 38 x 30 um, and
 # each cell of that grid that holds registers of the top gets a cluster at its
-# centre, or beside the macro that covers it: 25 clusters in the feeder strip,
+# centre, or beside the macro that covers it: 24 clusters in the feeder strip,
 # the spine and the merge strip, with no register more than about 24 um from
 # one. The mix is the tile's, with one buffer, NAND and NOR fewer.
 set spare_columns 4

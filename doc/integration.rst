@@ -13,11 +13,11 @@ Pins and budgets
 ----------------
 
 The pins are those of the routed layout of release 1.0 (commit 80de4a8),
-and release 1.1 keeps them. A budget is the maximum input or output delay in
+and releases 1.1 and 1.2 keep them. A budget is the maximum input or output delay in
 the SDC, the share of the period that lies outside the block, and every
 minimum is 0. The delays count from the clock as it reaches the block's
-registers (the register nearest the mean arrival, 401.3 ps after the
-``clk`` pin at SS in release 1.1), not from the pin. Sign-off drove every input, ``clk``
+registers (the register nearest the mean arrival, 393.2 ps after the
+``clk`` pin at SS in release 1.2), not from the pin. Sign-off drove every input, ``clk``
 included, from a ``BUFx2_ASAP7_75t_R`` and loaded every output with 10 fF.
 
 ================ ==== ===== ===== ================= =======================
@@ -82,21 +82,22 @@ ps.
 ============================================= ===== ===== ===== ==============
 Figure                                        SS    TT    FF    Run
 ============================================= ===== ===== ===== ==============
-insertion delay, ``clk`` pin to mean register 401.3 295.0 234.6 release-1.1
-port skew (limit 44.6)                        18.9  13.8  10.5  release-1.1
-clock pin slew (sign-off limit 60)            \-    46.8  \-    release-1.1
-insertion delay into tile registers, lowest   375.0 \-    219.8 release-1.1
-insertion delay into tile registers, highest  411.6 \-    244.4 release-1.1
-skew through the hierarchy (limit 100)        55.3  \-    40.6  release-1.1
-tile alone, ``clk`` pin to mean register      167.5 122.7 97.4  release-1.1
+insertion delay, ``clk`` pin to mean register 393.2 290.1 230.6 release-1.2
+port skew (limit 44.6)                        28.6  22.3  20.4  release-1.2
+clock pin slew (sign-off limit 60)            \-    51.3  \-    release-1.2
+insertion delay into tile registers, lowest   374.0 \-    219.2 release-1.2
+insertion delay into tile registers, highest  407.5 \-    241.5 release-1.2
+skew through the hierarchy (limit 100)        53.1  \-    38.1  release-1.2
+tile alone, ``clk`` pin to mean register      168.6 123.3 97.7  release-1.2
 ============================================= ===== ===== ===== ==============
 
-Sign-off measured 32.4 ps of skew over the top's 4,908 clock pins (its
-registers and the clock pins of the tiles and SRAMs) and 18.1 ps over the
-tile's registers (release-1.1). Skew through the hierarchy takes every
+The clock arrivals at SS that sign-off gives spread over 42.9 ps at the
+top's 4,896 registers and over 13.3 ps at the tile's 2,382 (release-1.2,
+32.4 and 18.1 ps in release 1.1). Skew through the hierarchy takes every
 register of the top and of all eight tiles and the SRAM clock pins
-together. Tile 2 is the latest, 5.5 ps after the top's mean, and tile 4 the
-earliest, 31.1 ps before it (release-1.1).
+together. Tile 2 is the latest, 13.5 ps after the top's mean, and tile 5
+the earliest, 20.0 ps before it (release-1.2). The free spare flops have
+their clock pins on a tie and are not counted.
 
 Power
 -----
@@ -111,7 +112,7 @@ straps of 0.544 um every 5.4 um join M8 to the M6 straps of the top's logic
 and of the tiles.
 A tile's supply pins are its own M6 straps, 0.288 um wide, one VDD and one
 VSS strap every 5.4 um, 15 of each. The pads below are those of the routed
-layout of release 1.0, which release 1.1 keeps.
+layout of release 1.0, which releases 1.1 and 1.2 keep.
 
 ======= ==================== ======================== ====
 Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
@@ -123,16 +124,16 @@ Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
 Each rail may drop 3% in all, 2.5% in the top and 0.5% in a tile. The drop
 analysis took each pad as an ideal source at 12 points, three along each of
 its straps, 252 points for each rail (``signoff/ttr_top.common.toml``). The figures
-are from release-1.1.
+are from release-1.2.
 
 =================================== =============== ================ ===================
 Figure                              Top             Tile             Limit
 =================================== =============== ================ ===================
-power at TT, ``workload`` bench run 116.9 mW        8.43 mW          \-
-the top's own cells                 20.19 mW        \-               \-
-leakage at TT                       0.58 mW         0.016 mW         \-
-static drop on VDD                  1.24% (8.7 mV)  0.125% (0.88 mV) 2.5% top, 0.5% tile
-static drop on VSS                  1.49% (10.4 mV) 0.131% (0.92 mV) 2.5% top, 0.5% tile
+power at TT, ``workload`` bench run 117.3 mW        8.44 mW          \-
+the top's own cells                 20.45 mW        \-               \-
+leakage at TT                       0.58 mW         0.014 mW         \-
+static drop on VDD                  1.13% (7.9 mV)  0.138% (0.97 mV) 2.5% top, 0.5% tile
+static drop on VSS                  1.49% (10.4 mV) 0.137% (0.96 mV) 2.5% top, 0.5% tile
 =================================== =============== ================ ===================
 
 The top's power takes each tile from its own run. The SRAMs' power is only
@@ -166,7 +167,8 @@ tower (Olivine-TTR interface, Reset and ready).
 Scan
 ----
 
-The block has 40 scan chains, and every flip-flop is on one. Chains 4k to
+The block has 40 scan chains, and every flip-flop but the free spares is on
+one. Chains 4k to
 4k+3 run through tile k on its own ports, and chains 32 to 39 hold the top's
 own registers. Each scan cell inverts, so a chain of odd length inverts its
 data. ``scan_en`` must be 0 in functional operation, which also makes every
@@ -182,10 +184,100 @@ Chains             Length Parity       Registers
 32 to 39           612    even, true   the top
 ================== ====== ============ =================
 
-The lengths are those of the scan reports of release 1.1. The tile has
-2,382 scan cells and the top 4,896 of its own (release 1.0 had 4,606, before
-the packet copy), 23,952 in all. The own checks of release-1.1 shifted every
-chain on the routed netlists, each with the parity that its length gives.
+The lengths are those of the scan reports of release 1.2, the same as in
+release 1.1. The tile has 2,382 scan cells and the top 4,896 of its own
+(release 1.0 had 4,606, before the packet copy), 23,952 in all. The spare
+flops, 16 in each tile and 48 at the top, are on no chain. The own checks of
+release-1.2 shifted every chain on the routed netlists, each with the parity
+that its length gives.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later fix can
+be made in metal alone. They are placed after placement repair, in clusters
+on a regular grid over each core: the core is cut into a grid, and every grid
+cell that holds registers of the level gets one cluster at its centre, or
+beside the macro that covers the centre. Each cluster has a ``TIEHIx1`` and a
+``TIELOx1`` of its own, and every spare input is tied by one of them. No
+spare output is connected, the spare flops have their clock input on the low
+tie, so they stand off the clock tree and out of the scan chains, and every
+spare is locked and kept from repair and the tree builder. The tile is
+hardened once, so all eight instances carry its clusters.
+
+===================== ================ ================
+Figure                Tile             Top
+===================== ================ ================
+grid                  2 x 4, 19.7 x    4 x 12, 37.8 x
+                      20.0 um          29.8 um
+clusters              8                24
+spares                128              312
+tie cells             16               48
+farthest register     13.7 um          23.8 um
+share of the core     0.55%            0.09%
+leakage at TT         0.16 uW          0.40 uW
+===================== ================ ================
+
+A cluster holds these cells. The top's cluster has one buffer, one NAND and
+one NOR fewer than the tile's. The mix lets a fix build a register with its
+next-state logic, a gate of either polarity, a parity bit or a hold delay.
+
+================ ======================= ==== === ====
+Kind             Cell                    Tile Top Tie
+================ ======================= ==== === ====
+``flop``         ``SDFHx1_ASAP7_75t_L``  2    2   low
+``inv``          ``INVx2_ASAP7_75t_L``   2    2   low
+``buf``          ``BUFx2_ASAP7_75t_L``   2    1   low
+``delay``        ``HB4xp67_ASAP7_75t_R`` 2    2   low
+``nand2``        ``NAND2x1_ASAP7_75t_L`` 2    1   high
+``nor2``         ``NOR2x1_ASAP7_75t_L``  2    1   low
+``ao21``         ``AO21x1_ASAP7_75t_L``  1    1   high
+``oa21``         ``OA21x2_ASAP7_75t_L``  1    1   low
+``xor2``         ``XOR2x1_ASAP7_75t_L``  1    1   low
+``xnor2``        ``XNOR2x1_ASAP7_75t_L`` 1    1   high
+================ ======================= ==== === ====
+
+Cluster N is ``spare_cNN``. Its cells are ``spare_cNN_KIND_I``, its ties
+``spare_cNN_tiehi`` and ``spare_cNN_tielo`` on the nets ``spare_cNN_hi`` and
+``spare_cNN_lo``. The hand-off views list every spare with its cluster,
+place and state (``ttr_tile_spares.csv``, ``ttr_top_spares.csv``), and so do
+the committed copies in ``doc/spares/``, which sign-off holds equal to the
+views it builds. The cluster centres are, in um:
+
+======= =====================================================================
+Level   Cluster centres (x, y)
+======= =====================================================================
+tile    (10.6, 10.7), (30.3, 10.4), (10.5, 30.5), (30.4, 30.4), (10.7, 50.4),
+        (30.5, 50.5), (10.5, 70.1), (30.2, 70.5)
+top     feeder strip: (20.3, 9.8), (58.0, 15.9), (96.0, 15.8), (133.7, 10.0);
+        spine: (58.1, 45.6), (58.1, 75.5), (95.9, 75.4), (58.1, 105.2),
+        (108.6, 105.1), (58.2, 126.9), (95.8, 135.0), (45.5, 164.6),
+        (95.8, 164.7), (58.1, 194.5), (108.5, 194.6), (58.1, 223.9),
+        (95.9, 232.1), (45.5, 254.0), (95.9, 253.8), (58.1, 283.7),
+        (58.1, 313.5), (95.9, 313.6); merge strip: (58.1, 343.3), (95.9, 343.3)
+======= =====================================================================
+
+The figures are from release-1.2. The floorplan checks of both levels count
+the spares by kind and cluster, and fail on a missing cluster, a spare input
+off its cluster's tie, a connected spare output, a spare that is not locked,
+or a register farther from every cluster than 20 um (tile) or 25 um (top).
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+``make tile-eco ECO=NAME`` and ``make top-eco ECO=NAME`` apply a patch from
+``eco/NAME/patch.tcl`` to the level's routed database as the flow rebuilds it,
+route the touched nets again, and write the new layout and its views to
+``build/eco/NAME``. A patch names the spares it uses, or asks for the free
+spare of a kind nearest to a cell within the cluster reach, and moves pins
+between nets. It never adds, removes, moves or resizes a cell. Each ECO signs
+off with its own configuration in ``eco/NAME``, whose ``[frozen]`` table holds
+the base layers, the pins and the outline of the base layout. A tile ECO
+reaches all eight instances through the tile's views, so the top signs off on
+the new views with its own layout unchanged, and the flat timing and the
+chip netlist run are repeated (``make tile-eco-checks ECO=NAME``).
+``eco/README.rst`` describes the procedures, and the two worked examples
+there raise the worst hold end of each level with one spare delay cell.
 
 Hand-off views
 --------------
@@ -207,6 +299,7 @@ Parasitics      ``ttr_tile_{ss,tt,ff}.spef``   ``ttr_top_{ss,tt,ff}.spef``
 Netlists        ``ttr_tile.v``,                ``ttr_top.v``,
                 ``ttr_tile_physical.v``        ``ttr_top_physical.v``
 Constraints     ``ttr_tile_{func,shift}.sdc``  ``ttr_top_{func,shift}.sdc``
+Spare cells     ``ttr_tile_spares.csv``        ``ttr_top_spares.csv``
 =============== ============================== ==============================
 
 The top's GDS is the one that sign-off reads, and the SRAM stays an empty
@@ -260,13 +353,14 @@ which we take to be the interpolation error of the models' tables.
 ============ ====== ======= ============================ ============================
 Level        Corner Ends    Worst setup optimism (ps)    Worst hold optimism (ps)
 ============ ====== ======= ============================ ============================
-``ttr_tile`` SS     1410    0.0                          0.1 (``result_data[0]``)
-``ttr_tile`` FF     1410    0.0                          0.1 (``result_data[8]``)
-``ttr_top``  SS     2390    0.2 (``link_data[851]``)     0.1 (``trig_data[122]``)
-``ttr_top``  FF     2390    0.2 (``link_data[123]``)     0.2 (``trig_data[83]``)
+``ttr_tile`` SS     1410    0.0                          0.1 (``result_data[15]``)
+``ttr_tile`` FF     1410    0.0                          0.1 (``result_data[12]``)
+``ttr_top``  SS     2390    0.1 (``link_data[871]``)     0.1 (``trig_data[99]``)
+``ttr_top``  FF     2390    0.1 (``link_data[937]``)     0.1 (``trig_data[98]``)
 ============ ====== ======= ============================ ============================
 
-The figures are those of release-1.1, where every item of the check passed.
+The figures are those of release-1.2, where every item of the check passed
+(71 items, with the spare tables held against the physical netlists).
 The top's inputs need a buffer on their pins for the model to hold. A model
 gives each input its net inside the block as one lumped capacitance, so the
 outside driver is timed against the whole load, slower than against the
@@ -300,11 +394,12 @@ involves an SRAM pin rests on this view and is an estimate. These are the
 ones that matter most:
 
 - The SRAM write data and write enables leave the packet copy in the
-  feeder strip. The top's worst setup path, +59.4 ps at SS (release-1.1),
-  runs from it through the packet's CRC check to a breakpoint bank's clock
-  gate, and the SRAM write pins have more.
-- The enable reaches ``ce_in`` with +516.2 ps of setup at SS and +13.8 ps
-  of hold at FF (release-1.1, flat).
+  feeder strip. In release 1.1 the top's worst setup path (+59.4 ps at SS)
+  ran from it through the packet's CRC check to a breakpoint bank's clock
+  gate. In release 1.2 the worst one (+23.5 ps) runs from the tower data of
+  the feeder strip into tile 7, and the SRAM write pins have more.
+- The enable reaches ``ce_in`` with +396.6 ps of setup at SS and +25.0 ps
+  of hold at FF (release-1.2, flat).
 - The read data is registered at stage 3 on the SRAM's clock-to-output
   time.
 - Power and drop count 4 mW for each SRAM.
@@ -315,7 +410,7 @@ top must be timed again on them.
 What sign-off did not cover
 ---------------------------
 
-Both levels pass sign-off at the release bars (release-1.1). These parts
+Both levels pass sign-off at the release bars (release-1.2). These parts
 of the hand-off were not checked there, or only in part.
 
 .. list-table::
@@ -326,9 +421,9 @@ of the hand-off were not checked there, or only in part.
      - What was checked, and what was not
    * - DRC
      - The deck ran 258 rules on 116 of the top's 576 windows and on 36 of
-       the tile's 45 (release-1.1). Markers in rules that the kit's stock
-       blocks also break were not judged: 68,145 in 16 rules at the top and
-       21,684 in 10 rules in the tile.
+       the tile's 45 (release-1.2). Markers in rules that the kit's stock
+       blocks also break were not judged: 70,771 in 16 rules at the top and
+       22,814 in 11 rules in the tile.
    * - SRAM layout
      - The kit has none. The GDS holds an empty cell, and DRC and LVS took
        the macro as its LEF pins.
@@ -338,16 +433,16 @@ of the hand-off were not checked there, or only in part.
        traced to its pins only.
    * - equivalence
      - Proved with ``scan_en`` = 0 only, and without ``scan_out``. Against
-       the RTL, 463 of the top's 21,596 compare points and 295 of the tile's
-       7,166 rest on 20,000 random cycles (release-1.1).
+       the RTL, 463 of the top's 21,596 compare points and 293 of the tile's
+       7,166 rest on 20,000 random cycles (release-1.2).
    * - gate-level simulation
      - Sign-off ran the bench on the synthesized and routed netlists of
-       each level. Our own run (``make chip-gatesim``, release-1.1) ran
+       each level. Our own run (``make chip-gatesim``, release-1.2) ran
        every bench run on the routed top with the routed tile in all eight
        instances, without cell or wire delays.
    * - top timing
      - Sign-off timed the top by the tile's timing models. Flat timing
-       across the tiles was run by our own checks (release-1.1, ``make
+       across the tiles was run by our own checks (release-1.2, ``make
        hier-checks``).
    * - power and drop
      - Activity comes from a run without cell delays, so glitch power is

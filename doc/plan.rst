@@ -177,6 +177,21 @@ the channel between tile rows 1 and 2, which leads straight to the spine's
 centre where the clock trunk starts. The top routes signals up to M7, and M8
 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels keep spare cells in their base layers for fixes in metal alone,
+about 1% of their cells. Each core is cut into a grid, and each grid cell
+that holds registers gets a cluster of spares at its centre: 2 x 4 cells of
+about 20 um in the tile (8 clusters of 16 spares), and 4 x 12 cells of
+37.8 by 29.8 um at the top (24 clusters of 13), so that no register is more
+than about 14 um from a cluster in the tile or 24 um at the top. The grid
+cells of the top that lie wholly in a tile or an SRAM hold no top registers
+and get none. The mix is given in the integration notes (section "Spare
+cells"). The spares are placed after placement repair, in free sites with
+every other cell held, so the tile keeps its 62% at scan replacement and its
+placed utilization of 65.6% for its own logic, and the spares add 0.55%.
+
 Timing budgets
 --------------
 

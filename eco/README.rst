@@ -8,13 +8,13 @@ notes, section "Spare cells").
 
 A folder holds:
 
-================ ===============================================================
-File             Content
-================ ===============================================================
-``patch.tcl``    the edit, as a script on the routed database
+================= ===============================================================
+File              Content
+================= ===============================================================
+``patch.tcl``     the edit, as a script on the routed database
 ``ttr_tile.toml`` sign-off configuration of an ECO on the tile
-``ttr_top.toml`` sign-off configuration of the top, on the ECO's layout or views
-================ ===============================================================
+``ttr_top.toml``  sign-off configuration of the top, on the ECO's layout or views
+================= ===============================================================
 
 Running one
 -----------
@@ -44,17 +44,20 @@ Writing a patch
 
 A patch is a short script of the procedures in ``flow/eco.tcl``:
 
-=========================================== =================================================
-Procedure                                   Effect
-=========================================== =================================================
-``eco_pick_spare KIND NEAR ?REACH?``        the free spare of a kind nearest to instance
-                                            NEAR, taken off its ties; fails if none is free
-                                            within REACH um (the level's cluster reach)
-``eco_use_spare NAME NEAR ?REACH?``         a named spare, refused if used or too far
-``eco_insert_before PIN SPARE``             a one-input spare put in front of a load pin
-``eco_connect PIN NET``                     a pin moved onto a net
+============================================ ================================================
+Procedure                                    Effect
+============================================ ================================================
+``eco_pick_spare KIND NEAR ?REACH?``         the free spare of a kind nearest to instance
+                                             NEAR, taken off its ties; fails if none is free
+                                             within REACH um (the level's cluster reach)
+``eco_use_spare NAME NEAR ?REACH?``          a named spare, refused if used or too far
+``eco_insert_before PIN SPARE``              a one-input spare put in front of a load pin
+``eco_connect PIN NET``                      a pin moved onto a net
 ``eco_iterm INSTANCE PIN``, ``eco_net NAME`` lookups that fail on a missing name
-=========================================== =================================================
+``eco_watch INSTANCE PIN``                   an end whose setup at SS and hold at FF the
+                                             stage reports before the edit and after the
+                                             route
+============================================ ================================================
 
 Every net whose pins change is routed again: its wires are removed, the global
 route adds guides for it alone, and the detailed route keeps the sound wires

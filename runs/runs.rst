@@ -453,6 +453,105 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `release-1.1`_
+   * - tile-spares-1
+     - ttr_tile
+     - before 3ecc0f7
+     - spares inserted among the unlegalised cells ahead of placement repair: 8.501 mW, over the goal
+     - +36.1
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `spares-1`_
+   * - tile-spares-2
+     - ttr_tile
+     - 3ecc0f7
+     - spares legalised into free sites after repair, other cells held: 8.444 mW
+     - +29.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - \-
+     - 3280 die
+     - `spares-1`_
+   * - tile-spares-3
+     - ttr_tile
+     - 1125cb5
+     - leaf clock clusters up to 30 um; ``--record`` run: SIGNOFF PASS, 8.438 mW, 13,671 cells
+     - +29.5
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `spares-1`_
+   * - top-spares-1
+     - ttr_top
+     - before 3ecc0f7
+     - spares as in tile-spares-1, on its views: slew 0.340 ns at ``rebuffer5563/A``, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 55,113 die
+     - `spares-1`_
+   * - top-spares-2
+     - ttr_top
+     - 4b4b7bc
+     - spares in free sites, tile-spares-3's views; ``--record`` run: SIGNOFF PASS, own 20.448 mW, 32,764 cells; flat +15.1/+10.1 ps
+     - +23.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `spares-1`_
+   * - eco-tile-hold-1
+     - ttr_tile
+     - ff8443e
+     - metal-only ECO: a spare delay cell at ``tower_s2[62]/SI``, hold there +11.0 to +65.0 ps; SIGNOFF PASS, frozen base layers
+     - +29.5
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `eco-rehearsal-1`_
+   * - eco-tile-hold-top-1
+     - ttr_top
+     - ff8443e
+     - the top on eco-tile-hold-1's views with its own base layout: SIGNOFF PASS, 30 checks; flat +15.1/+10.1 ps, chip netlist 7 of 7
+     - +23.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-1`_
+   * - eco-top-hold-1
+     - ttr_top
+     - ff8443e
+     - metal-only ECO: a spare delay cell at the scan input of ``g_row[1].offset_east_s3[23]``, hold there +5.9 to +79.2 ps; SIGNOFF PASS, frozen base layers
+     - +23.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-1`_
+   * - release-1.2
+     - both
+     - 576418b
+     - release 1.2: ``make signoff`` in a clean checkout, SIGNOFF PASS at both levels at the release bars, every own check and the views pass
+     - +23.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.2`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -475,3 +574,6 @@ Commits are those of the flow and RTL that the run used.
 .. _power-1: power_1.rst
 .. _power-2: power_2.rst
 .. _release-1.1: release_1_1.rst
+.. _spares-1: spares_1.rst
+.. _eco-rehearsal-1: eco_rehearsal_1.rst
+.. _release-1.2: release_1_2.rst

@@ -18,6 +18,12 @@ define layout
 	  || { tail -40 $(2); exit 1; }
 endef
 
+# $(call repair_rounds,ROUTE_LOG,OUTPUT)
+# A table of the rounds of the repair on extracted wires, from the route step's log
+define repair_rounds
+	$(PYTHON_EXE) tools/routed_rounds.py $(1) $(2)
+endef
+
 # $(call prove_equivalent,TOP,RTL,PARAMETERS,NETLIST,STAGES,FOLDER)
 # The reference drops the scan outputs, as the netlist copy does, and scan_en
 # is held at 0. eqcheck refuses paths through symbolic links and inputs in its

@@ -20,6 +20,8 @@ help:
 	@echo "make tile-final     tile through clock tree, routing, fill and GDS"
 	@echo "make top            top from RTL to the placed, scan-stitched database"
 	@echo "make top-final      top through clock tree, routing, fill and GDS"
+	@echo "make top-census     nets that the top's repair on extracted wires changed"
+	@echo "make top-paths      worst setup paths of the routed top, stage by stage"
 	@echo "make views          hand-off views of both levels in build/views, and their check"
 	@echo "make views-check    read-back check of build/views, into build/views/check.txt"
 	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"

@@ -15,7 +15,7 @@ HIER_TILE_SPEF ?= $(TILE_DIR)/views/ttr_tile_%.spef
 HIER_SDC ?= constraints/ttr_top_%.sdc
 
 # Slack that the whole design must keep in flat timing (ps)
-HIER_SETUP_TARGET ?= 15
+HIER_SETUP_TARGET ?= 30
 HIER_HOLD_TARGET ?= 5
 
 .PHONY: hier-checks hier-flat hier-skew

@@ -14,7 +14,12 @@ estimate_parasitics -global_routing
 report_corners 9_global_route
 
 # Repair on the global routes
-set route_setup_margin 15
+# The setup margin of 30 ps is the whole design's flat target. At 15 ps the
+# tile met +29.5 ps at sign-off and its carry chains (energy_s8 to hit_s9) read
+# 4 ps worse in flat timing, inside the top; at 30 ps the same repair, which
+# sizes all cells together, also gave area back: sign-off read +43.4 ps and
+# 8.433 mW against +29.5 ps and 8.438 mW.
+set route_setup_margin 30
 set route_hold_margin 12
 global_route -start_incremental
 repair_design

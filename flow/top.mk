@@ -87,7 +87,30 @@ $(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),
   $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef))
 
 top-cts: $(TOP_DIR)/8_cts.odb
-top-final: $(TOP_DIR)/10_final.gds
+top-final: $(TOP_DIR)/10_final.gds $(TOP_DIR)/reports/9_routed_rounds.txt
+
+# Each round of the repair on the extracted wires: what it added, whether it was
+# kept, and the slacks and limit count with which it ended
+$(TOP_DIR)/reports/9_routed_rounds.txt: $(TOP_DIR)/9_route.odb
+	$(call repair_rounds,$(TOP_DIR)/logs/9_route.log,$@)
+	@cat $@
+
+# What the repair on the extracted wires changed: each net that it buffered or
+# whose driver it resized, against the routed top before it (9_detailed), and
+# the worst setup paths of the final top, stage by stage
+.PHONY: top-census top-paths
+top-census: $(TOP_DIR)/10_final.odb
+	CENSUS_MODE=raw CENSUS_STAGE=9_detailed CENSUS_DATA=$(TOP_DIR)/reports/census_9_detailed.txt \
+	  $(call layout,scripts/routed_repair_census.tcl,$(TOP_DIR)/logs/census_raw.log)
+	CENSUS_MODE=final CENSUS_DATA=$(TOP_DIR)/reports/census_9_detailed.txt \
+	  CENSUS_REPORT=$(TOP_DIR)/reports/routed_repair_census.csv \
+	  $(call layout,scripts/routed_repair_census.tcl,$(TOP_DIR)/logs/census_final.log)
+	@tail -1 $(TOP_DIR)/logs/census_final.log
+
+top-paths: $(TOP_DIR)/10_final.odb
+	PATH_REPORT=$(TOP_DIR)/reports/10_final_path_stages.txt \
+	  $(call layout,scripts/path_stages.tcl,$(TOP_DIR)/logs/path_stages.log)
+	@grep -v '^#' $(TOP_DIR)/reports/10_final_path_stages.txt
 
 # GDS: the routed DEF with the kit's cells and the tile's own GDS
 # The kit ships no layout for the SRAM, which stays an empty cell.

@@ -33,8 +33,12 @@ pad_input_hold
 # Repair on the global routes
 # Timing alone is repaired here. A repair of slews on the global routes put
 # some 16,500 buffers on the nets into and over the tiles, and the incremental
-# route then overflowed on 3,260 gcell edges.
-set route_setup_margin 15
+# route then overflowed on 3,260 gcell edges (with the noise cures on).
+# The setup margin is the top's goal of +45 ps. At 15 ps this repair left one
+# feeder-to-tile-7 tower net (tower_s1[77] to tower_data[77], 123 ps of wire) at
+# +29.6 ps on the extracted wires and +41.4 ps at sign-off, with every other end
+# over +90 ps; at 45 ps it resizes 94 cells of the failing paths alone.
+set route_setup_margin 45
 set route_hold_margin 5
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin {*}$::step_options(route_setup)
@@ -48,6 +52,10 @@ report_corners 9_global_repair
 # Detailed route
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $top_dir/reports/9_route_drc.rpt -top_routing_layer $top_layer
+
+# The routed top before any repair on extracted wires, for the census of what
+# that repair changes (scripts/routed_repair_census.tcl)
+save_stage 9_detailed
 
 # Repair on the extracted wires
 foreach hook $::env(ROUTED_HOOKS) {

@@ -10,16 +10,17 @@ sdc = ["constraints/ttr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ttr_top_shift.sdc"]
 
-# Goals since release 1.1: the top's own cells at 20% below release 1.0's
-# 25.8 mW at TT on the workload, with no slack given up for it
+# Goals since release 1.3: the top's own cells at no more than 20.30 mW at TT
+# on the workload, and at least 45 ps of setup slack at SS (release 1.1 had
+# 20.19 mW and +59.4 ps, release 1.2 20.45 mW and +23.5 ps)
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 20.6
+max = 20.30
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.015
+min = 0.045
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -68,7 +68,13 @@ foreach hook $::env(ROUTED_HOOKS) {
 # sign-off on the first layout with spares, from a 146 um net. Each such load
 # gets a buffer halfway between its driver and itself, and only the two nets
 # that it splits are routed again.
+# The timer reads the extracted wires only from a SPEF. Without it the timer
+# keeps the parasitics that it had: on release 1.2's routed top before any
+# repair, rebuffer18554/A read 160 ps so and 290 ps from the SPEF, where
+# sign-off read 285 ps.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_dir/9_route.spef
+read_spef $top_dir/9_route.spef
 sta::with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
 set slow_loads {}
 foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {

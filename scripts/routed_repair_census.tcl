@@ -26,7 +26,10 @@ open_stage $stage
 if {$mode eq "raw"} {
     constrain_on_tree $func_sdc
     free_scan_enable_for_repair
+    # the timer reads the extracted wires only from a SPEF
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $top_dir/$stage.spef
+    read_spef $top_dir/$stage.spef
 } else {
     read_spef $top_dir/$stage.spef
     set ::clock_tree_built 1

@@ -2,49 +2,49 @@ name,figure,value
 ttr_tile,bench_cycles,3007
 ttr_tile,bench_latency_cycles,12
 ttr_tile,bench_towers_per_crossing,192
-ttr_tile,cell_area_um2,2132.66
+ttr_tile,cell_area_um2,2130.93
 ttr_tile,core_area_um2,3150.45
 ttr_tile,die_area_um2,3280.5
 ttr_tile,excepted_endpoints,0
 ttr_tile,exceptions,2
-ttr_tile,hold_slack_ns,0.011046
+ttr_tile,hold_slack_ns,0.011131
 ttr_tile,period_ns,0.891
-ttr_tile,power_mw,8.43771
-ttr_tile,setup_slack_ns,0.029511
+ttr_tile,power_mw,8.4329
+ttr_tile,setup_slack_ns,0.043418
 ttr_tile,synth_cells,11469
 ttr_tile,timed_endpoints,9630
-ttr_tile,wire_length_um,72006.9
+ttr_tile,wire_length_um,71849.3
 ttr_tile-eco-tile_hold,bench_cycles,3007
 ttr_tile-eco-tile_hold,bench_latency_cycles,12
 ttr_tile-eco-tile_hold,bench_towers_per_crossing,192
-ttr_tile-eco-tile_hold,cell_area_um2,2132.66
+ttr_tile-eco-tile_hold,cell_area_um2,2130.93
 ttr_tile-eco-tile_hold,core_area_um2,3150.45
 ttr_tile-eco-tile_hold,die_area_um2,3280.5
 ttr_tile-eco-tile_hold,excepted_endpoints,0
 ttr_tile-eco-tile_hold,exceptions,2
-ttr_tile-eco-tile_hold,hold_slack_ns,0.011269
+ttr_tile-eco-tile_hold,hold_slack_ns,0.011176
 ttr_tile-eco-tile_hold,period_ns,0.891
-ttr_tile-eco-tile_hold,power_mw,8.43821
-ttr_tile-eco-tile_hold,setup_slack_ns,0.029511
+ttr_tile-eco-tile_hold,power_mw,8.43337
+ttr_tile-eco-tile_hold,setup_slack_ns,0.04342
 ttr_tile-eco-tile_hold,synth_cells,11469
 ttr_tile-eco-tile_hold,timed_endpoints,9630
-ttr_tile-eco-tile_hold,wire_length_um,72020.1
+ttr_tile-eco-tile_hold,wire_length_um,71862.6
 ttr_top,bench_cycles,3007
 ttr_top,bench_latency_cycles,12
 ttr_top,bench_towers_per_crossing,192
-ttr_top,cell_area_um2,4472.76
+ttr_top,cell_area_um2,2979.98
 ttr_top,core_area_um2,54010.2
 ttr_top,die_area_um2,55113
 ttr_top,excepted_endpoints,0
 ttr_top,exceptions,2
-ttr_top,hold_slack_ns,0.005857
-ttr_top,own_power_mw,20.4484
+ttr_top,hold_slack_ns,0.008404
+ttr_top,own_power_mw,16.9393
 ttr_top,period_ns,0.891
-ttr_top,power_mw,117.262
-ttr_top,setup_slack_ns,0.023513
+ttr_top,power_mw,113.977
+ttr_top,setup_slack_ns,0.092543
 ttr_top,synth_cells,11277
 ttr_top,timed_endpoints,33104
-ttr_top,wire_length_um,738781
+ttr_top,wire_length_um,722990
 ttr_top-eco-tile_hold,bench_cycles,3007
 ttr_top-eco-tile_hold,bench_latency_cycles,12
 ttr_top-eco-tile_hold,bench_towers_per_crossing,192

@@ -69,5 +69,7 @@ Rehearsals
 ----------
 
 ``tile_hold`` and ``top_hold`` raise the worst hold end at FF of each level by
-a spare delay cell, with the function unchanged. Their runs are recorded in
-``runs/eco_rehearsal_1.rst``.
+a spare delay cell, with the function unchanged. Their runs on release 1.2's
+base are recorded in ``runs/eco_rehearsal_1.rst``, and those on release
+1.3's base, where the top's patch follows its new worst hold end, in
+``runs/eco_rehearsal_2.rst``.

@@ -48,32 +48,32 @@ ttr_top,wire_length_um,722990
 ttr_top-eco-tile_hold,bench_cycles,3007
 ttr_top-eco-tile_hold,bench_latency_cycles,12
 ttr_top-eco-tile_hold,bench_towers_per_crossing,192
-ttr_top-eco-tile_hold,cell_area_um2,4472.76
+ttr_top-eco-tile_hold,cell_area_um2,2979.98
 ttr_top-eco-tile_hold,core_area_um2,54010.2
 ttr_top-eco-tile_hold,die_area_um2,55113
 ttr_top-eco-tile_hold,excepted_endpoints,0
 ttr_top-eco-tile_hold,exceptions,2
-ttr_top-eco-tile_hold,hold_slack_ns,0.005857
-ttr_top-eco-tile_hold,own_power_mw,20.4484
+ttr_top-eco-tile_hold,hold_slack_ns,0.008404
+ttr_top-eco-tile_hold,own_power_mw,16.9393
 ttr_top-eco-tile_hold,period_ns,0.891
-ttr_top-eco-tile_hold,power_mw,117.266
-ttr_top-eco-tile_hold,setup_slack_ns,0.023504
+ttr_top-eco-tile_hold,power_mw,113.981
+ttr_top-eco-tile_hold,setup_slack_ns,0.092543
 ttr_top-eco-tile_hold,synth_cells,11277
 ttr_top-eco-tile_hold,timed_endpoints,33104
-ttr_top-eco-tile_hold,wire_length_um,738781
+ttr_top-eco-tile_hold,wire_length_um,722990
 ttr_top-eco-top_hold,bench_cycles,3007
 ttr_top-eco-top_hold,bench_latency_cycles,12
 ttr_top-eco-top_hold,bench_towers_per_crossing,192
-ttr_top-eco-top_hold,cell_area_um2,4472.76
+ttr_top-eco-top_hold,cell_area_um2,2979.98
 ttr_top-eco-top_hold,core_area_um2,54010.2
 ttr_top-eco-top_hold,die_area_um2,55113
 ttr_top-eco-top_hold,excepted_endpoints,0
 ttr_top-eco-top_hold,exceptions,2
-ttr_top-eco-top_hold,hold_slack_ns,0.008668
-ttr_top-eco-top_hold,own_power_mw,20.4491
+ttr_top-eco-top_hold,hold_slack_ns,0.008559
+ttr_top-eco-top_hold,own_power_mw,16.9397
 ttr_top-eco-top_hold,period_ns,0.891
-ttr_top-eco-top_hold,power_mw,117.263
-ttr_top-eco-top_hold,setup_slack_ns,0.023513
+ttr_top-eco-top_hold,power_mw,113.977
+ttr_top-eco-top_hold,setup_slack_ns,0.092543
 ttr_top-eco-top_hold,synth_cells,11277
 ttr_top-eco-top_hold,timed_endpoints,33104
-ttr_top-eco-top_hold,wire_length_um,738822
+ttr_top-eco-top_hold,wire_length_um,722996

@@ -13,11 +13,11 @@ Pins and budgets
 ----------------
 
 The pins are those of the routed layout of release 1.0 (commit 80de4a8),
-and releases 1.1 and 1.2 keep them. A budget is the maximum input or output delay in
+and releases 1.1 to 1.3 keep them. A budget is the maximum input or output delay in
 the SDC, the share of the period that lies outside the block, and every
 minimum is 0. The delays count from the clock as it reaches the block's
-registers (the register nearest the mean arrival, 393.2 ps after the
-``clk`` pin at SS in release 1.2), not from the pin. Sign-off drove every input, ``clk``
+registers (the register nearest the mean arrival, 371.7 ps after the
+``clk`` pin at SS in release 1.3), not from the pin. Sign-off drove every input, ``clk``
 included, from a ``BUFx2_ASAP7_75t_R`` and loaded every output with 10 fF.
 
 ================ ==== ===== ===== ================= =======================
@@ -82,21 +82,21 @@ ps.
 ============================================= ===== ===== ===== ==============
 Figure                                        SS    TT    FF    Run
 ============================================= ===== ===== ===== ==============
-insertion delay, ``clk`` pin to mean register 393.2 290.1 230.6 release-1.2
-port skew (limit 44.6)                        28.6  22.3  20.4  release-1.2
-clock pin slew (sign-off limit 60)            \-    51.3  \-    release-1.2
-insertion delay into tile registers, lowest   374.0 \-    219.2 release-1.2
-insertion delay into tile registers, highest  407.5 \-    241.5 release-1.2
-skew through the hierarchy (limit 100)        53.1  \-    38.1  release-1.2
-tile alone, ``clk`` pin to mean register      168.6 123.3 97.7  release-1.2
+insertion delay, ``clk`` pin to mean register 371.7 272.4 216.0 release-1.3
+port skew (limit 44.6)                        15.2  12.3  12.4  release-1.3
+clock pin slew (sign-off limit 60)            \-    51.2  \-    release-1.3
+insertion delay into tile registers, lowest   354.6 \-    206.1 release-1.3
+insertion delay into tile registers, highest  397.7 \-    235.0 release-1.3
+skew through the hierarchy (limit 100)        55.4  \-    41.9  release-1.3
+tile alone, ``clk`` pin to mean register      168.7 123.5 98.0  release-1.3
 ============================================= ===== ===== ===== ==============
 
-The clock arrivals at SS that sign-off gives spread over 42.9 ps at the
-top's 4,896 registers and over 13.3 ps at the tile's 2,382 (release-1.2,
-32.4 and 18.1 ps in release 1.1). Skew through the hierarchy takes every
+The clock arrivals at SS that sign-off gives spread over 33.6 ps at the
+top's 4,896 registers and over 13.2 ps at the tile's 2,382 (release-1.3,
+42.9 and 13.3 ps in release 1.2). Skew through the hierarchy takes every
 register of the top and of all eight tiles and the SRAM clock pins
-together. Tile 2 is the latest, 13.5 ps after the top's mean, and tile 5
-the earliest, 20.0 ps before it (release-1.2). The free spare flops have
+together. Tile 2 is the latest, 23.5 ps after the top's mean, and tile 4
+the earliest, 19.6 ps before it (release-1.3). The free spare flops have
 their clock pins on a tie and are not counted.
 
 Power
@@ -112,7 +112,7 @@ straps of 0.544 um every 5.4 um join M8 to the M6 straps of the top's logic
 and of the tiles.
 A tile's supply pins are its own M6 straps, 0.288 um wide, one VDD and one
 VSS strap every 5.4 um, 15 of each. The pads below are those of the routed
-layout of release 1.0, which releases 1.1 and 1.2 keep.
+layout of release 1.0, which releases 1.1 to 1.3 keep.
 
 ======= ==================== ======================== ====
 Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
@@ -124,16 +124,16 @@ Rail    Pad centres, x (um)  Pad centres, y (um)      Pads
 Each rail may drop 3% in all, 2.5% in the top and 0.5% in a tile. The drop
 analysis took each pad as an ideal source at 12 points, three along each of
 its straps, 252 points for each rail (``signoff/ttr_top.common.toml``). The figures
-are from release-1.2.
+are from release-1.3.
 
 =================================== =============== ================ ===================
 Figure                              Top             Tile             Limit
 =================================== =============== ================ ===================
-power at TT, ``workload`` bench run 117.3 mW        8.44 mW          \-
-the top's own cells                 20.45 mW        \-               \-
-leakage at TT                       0.58 mW         0.014 mW         \-
-static drop on VDD                  1.13% (7.9 mV)  0.138% (0.97 mV) 2.5% top, 0.5% tile
-static drop on VSS                  1.49% (10.4 mV) 0.137% (0.96 mV) 2.5% top, 0.5% tile
+power at TT, ``workload`` bench run 114.0 mW        8.43 mW          \-
+the top's own cells                 16.94 mW        \-               \-
+leakage at TT                       0.54 mW         0.015 mW         \-
+static drop on VDD                  1.18% (8.3 mV)  0.137% (0.96 mV) 2.5% top, 0.5% tile
+static drop on VSS                  1.49% (10.4 mV) 0.136% (0.96 mV) 2.5% top, 0.5% tile
 =================================== =============== ================ ===================
 
 The top's power takes each tile from its own run. The SRAMs' power is only
@@ -184,11 +184,11 @@ Chains             Length Parity       Registers
 32 to 39           612    even, true   the top
 ================== ====== ============ =================
 
-The lengths are those of the scan reports of release 1.2, the same as in
-release 1.1. The tile has 2,382 scan cells and the top 4,896 of its own
+The lengths are those of the scan reports of release 1.3, the same as in
+releases 1.1 and 1.2. The tile has 2,382 scan cells and the top 4,896 of its own
 (release 1.0 had 4,606, before the packet copy), 23,952 in all. The spare
-flops, 16 in each tile and 48 at the top, are on no chain. The own checks of
-release-1.2 shifted every chain on the routed netlists, each with the parity
+flops, 16 in each tile and 52 at the top, are on no chain. The own checks of
+release-1.3 shifted every chain on the routed netlists, each with the parity
 that its length gives.
 
 Spare cells
@@ -210,12 +210,12 @@ Figure                Tile             Top
 ===================== ================ ================
 grid                  2 x 4, 19.7 x    4 x 12, 37.8 x
                       20.0 um          29.8 um
-clusters              8                24
-spares                128              312
-tie cells             16               48
-farthest register     13.7 um          23.8 um
+clusters              8                26
+spares                128              338
+tie cells             16               52
+farthest register     13.7 um          22.2 um
 share of the core     0.55%            0.09%
-leakage at TT         0.16 uW          0.40 uW
+leakage at TT         0.16 uW          0.43 uW
 ===================== ================ ================
 
 A cluster holds these cells. The top's cluster has one buffer, one NAND and
@@ -249,15 +249,16 @@ Level   Cluster centres (x, y)
 ======= =====================================================================
 tile    (10.6, 10.7), (30.3, 10.4), (10.5, 30.5), (30.4, 30.4), (10.7, 50.4),
         (30.5, 50.5), (10.5, 70.1), (30.2, 70.5)
-top     feeder strip: (20.3, 9.8), (58.0, 15.9), (96.0, 15.8), (133.7, 10.0);
-        spine: (58.1, 45.6), (58.1, 75.5), (95.9, 75.4), (58.1, 105.2),
-        (108.6, 105.1), (58.2, 126.9), (95.8, 135.0), (45.5, 164.6),
-        (95.8, 164.7), (58.1, 194.5), (108.5, 194.6), (58.1, 223.9),
-        (95.9, 232.1), (45.5, 254.0), (95.9, 253.8), (58.1, 283.7),
-        (58.1, 313.5), (95.9, 313.6); merge strip: (58.1, 343.3), (95.9, 343.3)
+top     feeder strip: (20.3, 9.9), (58.0, 15.8), (95.9, 15.8), (133.7, 10.1);
+        spine: (58.0, 45.7), (95.9, 45.5), (58.1, 75.4), (95.9, 75.4), (58.1,
+        105.0), (108.5, 105.2), (58.2, 127.1), (95.9, 134.7), (45.5, 164.6),
+        (95.9, 164.6), (58.1, 194.5), (108.5, 194.5), (58.0, 224.3), (95.8,
+        231.9), (45.5, 254.0), (95.9, 254.0), (58.1, 283.7), (95.9, 283.7),
+        (58.1, 313.6), (95.9, 313.6); merge strip: (58.1, 343.3), (95.9,
+        343.3)
 ======= =====================================================================
 
-The figures are from release-1.2. The floorplan checks of both levels count
+The figures are from release-1.3. The floorplan checks of both levels count
 the spares by kind and cluster, and fail on a missing cluster, a spare input
 off its cluster's tie, a connected spare output, a spare that is not locked,
 or a register farther from every cluster than 20 um (tile) or 25 um (top).
@@ -353,13 +354,13 @@ which we take to be the interpolation error of the models' tables.
 ============ ====== ======= ============================ ============================
 Level        Corner Ends    Worst setup optimism (ps)    Worst hold optimism (ps)
 ============ ====== ======= ============================ ============================
-``ttr_tile`` SS     1410    0.0                          0.1 (``result_data[15]``)
+``ttr_tile`` SS     1410    0.0                          0.1 (``result_data[18]``)
 ``ttr_tile`` FF     1410    0.0                          0.1 (``result_data[12]``)
-``ttr_top``  SS     2390    0.1 (``link_data[871]``)     0.1 (``trig_data[99]``)
-``ttr_top``  FF     2390    0.1 (``link_data[937]``)     0.1 (``trig_data[98]``)
+``ttr_top``  SS     2390    0.2 (``link_data[318]``)     0.1 (``trig_data[70]``)
+``ttr_top``  FF     2390    0.2 (``link_data[914]``)     0.2 (``trig_data[80]``)
 ============ ====== ======= ============================ ============================
 
-The figures are those of release-1.2, where every item of the check passed
+The figures are those of release-1.3, where every item of the check passed
 (71 items, with the spare tables held against the physical netlists).
 The top's inputs need a buffer on their pins for the model to hold. A model
 gives each input its net inside the block as one lumped capacitance, so the
@@ -396,10 +397,12 @@ ones that matter most:
 - The SRAM write data and write enables leave the packet copy in the
   feeder strip. In release 1.1 the top's worst setup path (+59.4 ps at SS)
   ran from it through the packet's CRC check to a breakpoint bank's clock
-  gate. In release 1.2 the worst one (+23.5 ps) runs from the tower data of
-  the feeder strip into tile 7, and the SRAM write pins have more.
-- The enable reaches ``ce_in`` with +396.6 ps of setup at SS and +25.0 ps
-  of hold at FF (release-1.2, flat).
+  gate. In release 1.2 the worst one (+23.5 ps) ran from the tower data of
+  the feeder strip into tile 7. In release 1.3 the worst one (+92.5 ps)
+  runs from the link input ``link_data[259]`` to the table store's
+  ``table_address[3]``, and the SRAM write pins have more.
+- The enable reaches ``ce_in`` with +430.9 ps of setup at SS and +29.4 ps
+  of hold at FF (release-1.3, flat).
 - The read data is registered at stage 3 on the SRAM's clock-to-output
   time.
 - Power and drop count 4 mW for each SRAM.
@@ -410,7 +413,7 @@ top must be timed again on them.
 What sign-off did not cover
 ---------------------------
 
-Both levels pass sign-off at the release bars (release-1.2). These parts
+Both levels pass sign-off at the release bars (release-1.3). These parts
 of the hand-off were not checked there, or only in part.
 
 .. list-table::
@@ -421,9 +424,9 @@ of the hand-off were not checked there, or only in part.
      - What was checked, and what was not
    * - DRC
      - The deck ran 258 rules on 116 of the top's 576 windows and on 36 of
-       the tile's 45 (release-1.2). Markers in rules that the kit's stock
-       blocks also break were not judged: 70,771 in 16 rules at the top and
-       22,814 in 11 rules in the tile.
+       the tile's 45 (release-1.3). Markers in rules that the kit's stock
+       blocks also break were not judged: 69,109 in 16 rules at the top and
+       22,727 in 11 rules in the tile.
    * - SRAM layout
      - The kit has none. The GDS holds an empty cell, and DRC and LVS took
        the macro as its LEF pins.
@@ -433,16 +436,16 @@ of the hand-off were not checked there, or only in part.
        traced to its pins only.
    * - equivalence
      - Proved with ``scan_en`` = 0 only, and without ``scan_out``. Against
-       the RTL, 463 of the top's 21,596 compare points and 293 of the tile's
-       7,166 rest on 20,000 random cycles (release-1.2).
+       the RTL, 463 of the top's 21,596 compare points and 296 of the tile's
+       7,166 rest on 20,000 random cycles (release-1.3).
    * - gate-level simulation
      - Sign-off ran the bench on the synthesized and routed netlists of
-       each level. Our own run (``make chip-gatesim``, release-1.2) ran
+       each level. Our own run (``make chip-gatesim``, release-1.3) ran
        every bench run on the routed top with the routed tile in all eight
        instances, without cell or wire delays.
    * - top timing
      - Sign-off timed the top by the tile's timing models. Flat timing
-       across the tiles was run by our own checks (release-1.2, ``make
+       across the tiles was run by our own checks (release-1.3, ``make
        hier-checks``).
    * - power and drop
      - Activity comes from a run without cell delays, so glitch power is

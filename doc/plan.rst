@@ -184,8 +184,9 @@ Both levels keep spare cells in their base layers for fixes in metal alone,
 about 1% of their cells. Each core is cut into a grid, and each grid cell
 that holds registers gets a cluster of spares at its centre: 2 x 4 cells of
 about 20 um in the tile (8 clusters of 16 spares), and 4 x 12 cells of
-37.8 by 29.8 um at the top (24 clusters of 13), so that no register is more
-than about 14 um from a cluster in the tile or 24 um at the top. The grid
+37.8 by 29.8 um at the top (26 clusters of 13 in release 1.3, 24 in release
+1.2, as the placement fills the grid cells), so that no register is more
+than about 14 um from a cluster in the tile or 23 um at the top. The grid
 cells of the top that lie wholly in a tile or an SRAM hold no top registers
 and get none. The mix is given in the integration notes (section "Spare
 cells"). The spares are placed after placement repair, in free sites with

@@ -208,7 +208,7 @@ What moved with it
   338 spares and 52 ties in place of 24, 312 and 48. The floorplan check's
   spares verdict asks for a cluster in each such grid cell and passes.
 - The slowest edges at the top are now long nets that the cures had split:
-  287 ps against 320 ps at SS on rebuffer1216/A (top-cures-3). They pass,
-  but with 10% in hand.
+  287 ps against 320 ps at SS on rebuffer1216/A (top-cures-3), 298.5 ps on
+  rebuffer3789/A in release-1.3. They pass, with 7% in hand.
 - The top has no crosstalk analysis, and none was ever run at sign-off; the
   noise cures were the only measure against it, and they are off.

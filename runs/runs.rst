@@ -552,6 +552,138 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `release-1.2`_
+   * - top-routed-raw
+     - ttr_top
+     - 30a5d1e
+     - release 1.2's top with no repair on extracted wires and no slew step (measurement, ``--only``): hold misses its goal by 1.7 ps; own 20.494 mW; slowest edge 284.9 ps against 320 ps
+     - +83.0
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `routed-repair-1`_
+   * - top-no-spares
+     - ttr_top
+     - 30a5d1e
+     - release 1.2's top without spares (measurement, ``--only``): the routed repair's round of noise buffers is kept as before; own 20.265 mW
+     - +22.5
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `routed-repair-1`_
+   * - top-cures-1
+     - ttr_top
+     - 30a5d1e
+     - noise cures off in the repair on extracted wires only (``--only``): own 20.513 mW; flat +25.6 ps inside tile 2
+     - +84.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `routed-repair-1`_
+   * - top-cures-2
+     - ttr_top
+     - 30a5d1e
+     - noise cures off at every top step (``--only``): own 16.916 mW, 18,995 top cells
+     - +41.4
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `routed-repair-1`_
+   * - top-cures-3
+     - ttr_top
+     - 30a5d1e
+     - top-cures-2 with the global-route and routed repairs at a 45 ps setup margin (``--only``): own 17.039 mW
+     - +84.2
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `routed-repair-1`_
+   * - tile-margin-25
+     - ttr_tile
+     - 30a5d1e
+     - the tile's global-route repair at a 25 ps setup margin (``--only``): 8.4349 mW
+     - +43.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `routed-repair-1`_
+   * - tile-margin-30
+     - ttr_tile
+     - 99826c1
+     - the same at 30 ps; ``--record`` run: SIGNOFF PASS, 8.4329 mW, 13,648 cells
+     - +43.4
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `routed-repair-1`_
+   * - top-cures-3-record
+     - ttr_top
+     - a21786e
+     - top-cures-3 on tile-margin-30's views; ``--record`` run: 29 checks pass, ``rebuilt`` failed on the old spare table (then renewed, passing alone); own 16.939 mW, 19,110 cells; flat +39.5/+10.1 ps
+     - +92.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `routed-repair-1`_
+   * - eco-tile-hold-2
+     - ttr_tile
+     - 78c0bb3
+     - metal-only ECO on release 1.3's base: the spare delay cell at ``tower_s2[62]/SI``, hold there +11.8 to +65.5 ps (stage); SIGNOFF PASS, frozen base layers
+     - +43.4
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `eco-rehearsal-2`_
+   * - eco-tile-hold-top-2
+     - ttr_top
+     - 78c0bb3
+     - the top on eco-tile-hold-2's views with its own base layout: SIGNOFF PASS, 29 checks; flat +39.5/+10.1 ps, chip netlist 7 of 7
+     - +92.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-2`_
+   * - eco-top-hold-2
+     - ttr_top
+     - 78c0bb3
+     - metal-only ECO on release 1.3's base: a spare delay cell at the scan input of ``g_half[1].merge_s12[50]``, hold there +10.4 to +78.9 ps (stage); SIGNOFF PASS, frozen base layers
+     - +92.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-2`_
+   * - release-1.3
+     - both
+     - 78c0bb3
+     - release 1.3: ``make signoff`` in a clean checkout, 47.6 min, SIGNOFF PASS at both levels at the release bars (top goals +45 ps and 20.30 mW), every own check and the views pass; own power 16.939 mW, flat +39.5/+10.1 ps
+     - +92.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.3`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -577,3 +709,6 @@ Commits are those of the flow and RTL that the run used.
 .. _spares-1: spares_1.rst
 .. _eco-rehearsal-1: eco_rehearsal_1.rst
 .. _release-1.2: release_1_2.rst
+.. _routed-repair-1: routed_repair_1.rst
+.. _eco-rehearsal-2: eco_rehearsal_2.rst
+.. _release-1.3: release_1_3.rst

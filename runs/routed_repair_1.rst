@@ -38,6 +38,10 @@ now writes this table as ``reports/9_routed_rounds.txt``)::
        2    kept    15.008   10.019               8             82             1       95            5          95
        3  undone    13.063   10.019               2             21             0       18            1          15
 
+``routed_rounds.py`` was seen to fail on two cut copies of this log, one
+cut before the repair began ("no repair on extracted wires") and one inside
+round 1 ("ends inside a round"), with exit 1 each.
+
 Slacks are the repair's own reading. Before round 1 the routed top met setup
 by +77.8 ps and missed hold by 3.5 ps at 2,330 pins "at or over limits". Round
 1 mended hold, and put its limit buffers on 146 slews of its own estimate
@@ -164,7 +168,8 @@ candidate           top-cures-3 on tile-margin-30's views           +92.5  +8.4 
   against 3,992.
   Flat timing then read +25.6 ps inside tile 2 (``energy_s8`` to ``hit_s9``,
   a carry chain of 14 MAJ cells), 4 ps under the tile alone, so the 30 ps bar
-  needs the tile too.
+  needs the tile too. The flat check at its new bar failed there ("FAIL func
+  SS setup whole_design: 25.6 ps ..., target 30 ps, 24 ends below it").
 - top-cures-2 takes 3.6 mW off the top (20.51 to 16.92 mW; 18,995 top cells
   against 30,300) but leaves one tower net, ``tower_s1[77]`` to
   ``tower_data[77]`` with 123 ps of wire, at +41.4 ps: the global-route

@@ -124,7 +124,11 @@ On release 1.2 the worst path crossed twelve to fourteen repeaters where
 release 1.1 had seven: the round's BUFx2 load_slew buffers split each tower
 net into short pieces for sharp edges, and setup repair then strung
 rebuffers round them. The clock, the wire and the tile's own setup barely
-moved; about 250 ps went into the repeaters. Release 1.1's worst path was
+moved; about 250 ps went into the repeaters. Release 1.2's flat worst path
+(+15.1 ps, ``make hier-flat`` on its routed files) is the same tower bit
+[32] carried on inside tile 7 to ``tower_s2[32]``, so it lost the same
+repeater delay; release 1.1's flat worst (+34.7 ps) lay inside tile 4
+(``gain_s4[26]`` to ``high_s5[16]``). Release 1.1's worst path was
 elsewhere (``packet_s1[146]`` to the table store's break clock gate, +55.7
 ps by the flow's reading).
 

@@ -26,6 +26,7 @@ help:
 	@echo "make views-check    read-back check of build/views, into build/views/check.txt"
 	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
+	@echo "make xtalk          crosstalk bound, skew under it, glitch screen and census (after sign-off)"
 	@echo "make test           the CI checks"
 	@echo "make signoff        both levels to GDS, sign-off, own checks and views"
 	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
@@ -86,6 +87,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim || status=1; \
+	$(MAKE) --no-print-directory xtalk || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -115,3 +117,4 @@ include flow/gatesim.mk
 include flow/views.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/xtalk.mk

@@ -233,6 +233,105 @@ cells on inputs that change in every cycle. The run records "Where release
 1.0's power goes" and "Power recovery for release 1.1" give the split and
 the changes.
 
+Crosstalk
+---------
+
+Sign-off times each net with its coupling capacitance as if every neighbour
+were quiet. From release 1.4 an own check, ``make xtalk`` (``flow/xtalk.mk``),
+bounds what crosstalk can cost, on sign-off's own extraction of the final
+layouts, which keeps each coupling capacitance of 0.1 fF and more between its
+two nets. ``make signoff`` runs it after the other own checks.
+
+Delay bound. The extraction is read twice into the timer: late arrivals take
+every coupling capacitance twice and early arrivals none, on data and clock
+nets alike. Every neighbour is so taken to switch against the net at the worst
+moment, with no timing windows. One clock net cannot be late and early in the
+same cycle, so common clock path pessimism is removed as in sign-off. Each
+level alone (the top on the tile's timing views) and the whole design flat
+are timed in both modes, setup at SS and hold at FF. The report lists the
+worst paths with their slack under the bound and on the extraction as it is,
+and the difference, the path's cost of coupling, also as a share of its
+arrival. Skew through the hierarchy under the bound is the latest late clock
+arrival at any sink against the earliest early one, with no credit for the
+tree that two sinks share.
+
+Glitch screen. A net held by its driver (the victim) gets from each
+neighbour *a* a peak estimated, as a share of VDD, by
+
+    V_a = (R_a C_a / t_a) (1 - exp(-t_a / (R_a C_tot))),
+    R_a = R_drv + (sum_k R_k C_a,k) / C_a
+
+the peak of a single-pole victim that holds its capacitance ``C_tot``
+through ``R_a`` while the neighbour's ramp, of full duration ``t_a``, comes
+through the coupling ``C_a``. Each term lies below both the Devgan metric
+``R_a C_a / t_a`` and the charge-sharing ratio ``C_a / C_tot``. ``R_drv`` is
+the driver's holding resistance, from its Liberty delay tables (the steepest
+rise of delay with load at the smallest input transition, divided by ln 2; the
+SRAM's model, whose delay does not grow with load, by its transition over the
+log of its slew marks; a tie cell counts as the smallest inverter of its
+flavour, an input port as the driving cell of the constraints). ``R_k`` is the wire resistance from the
+driver to the node ``k`` that the extraction puts a coupling on, so ``R_a``
+is the coupling-weighted resistance behind which the neighbour acts.
+``C_tot`` is the net's extracted wire capacitance; pin capacitance is left
+out, which can only raise the estimate. ``t_a`` is the neighbour's fastest
+edge at its driver (the early, coupling-free transition from 10 to 90%, over
+0.8). The terms of all neighbours are summed, so that every neighbour
+switches the same way at the same instant, and the worse of SS and FF
+counts. A neighbour without an edge (a tie cell, an undriven net) is quiet;
+any other neighbour that the timer gives no edge takes the fastest edge of
+the level.
+
+The bar is 25% of VDD. A balanced static CMOS input switches near half the
+supply, and its unity-gain points lie above a third of it at 0.63 to 0.77 V;
+a quarter leaves room for the model's errors and for supply noise (the static
+drop alone is up to 1.5%). What a glitch over the bar does depends on the pin:
+
+======================== ==============================================================
+Pin                      Glitch over the bar
+======================== ==============================================================
+clock                    a false edge: registers or a tile capture out of turn
+clock-gate enable        latched while the clock is low, it adds or drops a gated pulse
+reset                    resets the control state of the table store, decoder, valid
+                         pipe or merge for a cycle
+scan enable              one capture takes the scan input in place of the data
+SRAM clock and control   a false or lost read or write, or a wrong address
+register data            a wrong value only if it lands in the capture window
+======================== ==============================================================
+
+The first five kinds must stay under the bar. Register data pins over it are
+listed with their setup slack at SS and hold slack at FF under the bound; a
+net takes the most severe kind of its loads, through buffers and inverters.
+
+Census. At each level the nets are counted by the share of their wire
+capacitance that is coupling, with their length and routed layers, the clock
+nets apart, and the nets with the most coupling and the highest share are
+named.
+
+What the hierarchical extraction leaves out:
+
+- The top's wires over a tile and the tile's own upper wires. The tile routes
+  signals on M2 to M6 and the top over a tile on M7 only. Sign-off extracts
+  the top with the tile as an obstruction and the tile with nothing above
+  M6, so the coupling between top M7 and tile M6 is in neither extraction.
+  The extraction rules bound it by the capacitance of a wire to a full plane
+  on the next layer: at most 0.064 fF/um for an M7 wire over M6 and the same
+  for an M6 wire under M7 (the rules' widest spacing). The census counts
+  each level's length on these layers, and the figure it gives bounds the
+  missing coupling; the timing under the bound does not include it.
+- Couplings under 0.1 fF, which the extraction grounds, count once, not twice
+  or not at all.
+- Inductive coupling and coupling through the supply, which the extraction
+  has no model for.
+
+The make target fails on a missing or unparsed SPEF, on one that holds no
+coupling capacitance, on a net table that does not match it, on a driver
+without a delay table, and on a missed bar. ``make xtalk-selftest`` runs the
+screen on copies of the tile's SPEF with one clock-gate enable net's coupling
+raised fiftyfold, with all couplings grounded, and on a missing file, and
+passes only if all three fail. A target that three attempts miss stays open
+with a row ``xtalk:LEVEL:ITEM`` in ``signoff/pending``, and the check fails
+on a row under which nothing fails.
+
 Test
 ----
 

@@ -7,12 +7,16 @@ HIER_CORNERS = SS FF
 # Inputs from the layout
 # The checks read what the flows have left in build/ and never start them, so
 # a level that has not been built fails here for a missing file. A % in the
-# tile SPEF stands for the corner (ss, ff), in the SDC for the mode.
+# SPEF stands for the corner (ss, ff; SS, FF with HIER_SPEF_CORNER_CASE=upper),
+# in the SDC for the mode. HIER_PARASITICS=bound reads the SPEFs under the
+# crosstalk bound (flow/xtalk.mk).
 HIER_TOP_NETLIST ?= $(TOP_DIR)/10_final.v
 HIER_TOP_SPEF ?= $(TOP_DIR)/10_final.spef
 HIER_TILE_NETLIST ?= $(TILE_DIR)/views/ttr_tile.v
 HIER_TILE_SPEF ?= $(TILE_DIR)/views/ttr_tile_%.spef
 HIER_SDC ?= constraints/ttr_top_%.sdc
+HIER_SPEF_CORNER_CASE ?= lower
+HIER_PARASITICS ?= nominal
 
 # Slack that the whole design must keep in flat timing (ps)
 HIER_SETUP_TARGET ?= 30
@@ -34,12 +38,14 @@ define hier_sessions
 	    report=$(HIER_DIR)/reports/$(2)_$${mode}_$${corner}.txt; \
 	    log=$(HIER_DIR)/logs/$(2)_$${mode}_$${corner}.log; \
 	    lower=$$(tr A-Z a-z <<< $$corner); \
+	    spef_corner=$$lower; [ "$(HIER_SPEF_CORNER_CASE)" = upper ] && spef_corner=$$corner; \
 	    rm -f $$report; \
 	    echo "$(2): $$mode $$corner, log $$log"; \
 	    HIER_MODE=$$mode HIER_CORNER=$$corner HIER_REPORT=$$report \
 	    HIER_SETUP_TARGET=$(HIER_SETUP_TARGET) HIER_HOLD_TARGET=$(HIER_HOLD_TARGET) \
-	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TOP_SPEF=$(HIER_TOP_SPEF) \
-	    HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) HIER_TILE_SPEF=$(subst %,$$lower,$(HIER_TILE_SPEF)) \
+	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TOP_SPEF=$(subst %,$$spef_corner,$(HIER_TOP_SPEF)) \
+	    HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) HIER_TILE_SPEF=$(subst %,$$spef_corner,$(HIER_TILE_SPEF)) \
+	    HIER_PARASITICS=$(HIER_PARASITICS) \
 	    HIER_SDC=$(subst %,$${mode},$(HIER_SDC)) \
 	    $(call time_flat,$(1),$$log) || status=1; \
 	  done; \

@@ -104,6 +104,22 @@ if {[catch {
     give_up inputs "SPEF not read: $message"
 }
 
+# Under the crosstalk bound (HIER_PARASITICS=bound, scripts/xtalk_timing.tcl
+# says why), the same SPEFs are read again with every coupling capacitance
+# taken twice for late arrivals and not at all for early ones.
+set parasitics [expr {[info exists ::env(HIER_PARASITICS)] ? $::env(HIER_PARASITICS) : "nominal"}]
+if {$parasitics ni {nominal bound}} { give_up inputs "HIER_PARASITICS is $parasitics, not nominal or bound" }
+if {$parasitics eq "bound" && [catch {
+    foreach {path spef} [concat [list {} $top_spef] [concat {*}[lmap tile $tiles { list $tile $tile_spef }]]] {
+        set where [expr {$path eq "" ? {} : [list -path $path]}]
+        read_spef {*}$where -max -coupling_reduction_factor 2.0 $spef
+        read_spef {*}$where -min -coupling_reduction_factor 0.0 $spef
+    }
+} message]} {
+    give_up inputs "SPEF under the bound not read: $message"
+}
+note "parasitics $parasitics"
+
 # Constraints on the built tree
 # The port budgets measure the clock tree, so the flag goes before the SDC.
 set ::clock_tree_built 1

@@ -111,7 +111,103 @@ foreach {item value} $figures {
     figure $item $value
 }
 figure "between group means" [format "%.1f ps" $between]
-verdict [expr {$overall <= $skew_limit}] skew [format "%.1f ps over %d sinks, limit %.0f ps, between group means %.1f ps" \
-                                                    $overall [llength $all] $skew_limit $between]
+if {$parasitics eq "bound"} {
+    # Under the crosstalk bound each sink may see its late or its early
+    # arrival in any cycle, but two sinks see the same arrival up to the last
+    # pin that their clock paths share. The skew of a pair is the late arrival
+    # at one less the early arrival at the other, less that pin's own late
+    # minus early arrival (the smaller of rise and fall), and the bound is the
+    # largest over all pairs. The clock network is walked from the clock port
+    # through buffers, inverters and clock gates to the sinks.
+    set sink_pins [dict create]
+    dict for {group times} $arrivals {
+        foreach time $times { dict set sink_pins [lindex $time 3] [list [lindex $time 2] [lindex $time 1]] }
+    }
+    proc pin_credit {pin} {
+        set credits {}
+        foreach edge {rise fall} {
+            set late [get_property $pin arrival_max_$edge]
+            set early [get_property $pin arrival_min_$edge]
+            if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6} {
+                lappend credits [expr {$late - $early}]
+            }
+        }
+        expr {[llength $credits] ? [tcl::mathfunc::min {*}$credits] : 0.0}
+    }
+    set worst_pair [list -1e9 - - -]
+    set reached [dict create]
+    # {latest late, its sink, earliest early, its sink} below a driver (pin or port)
+    proc walk {driver} {
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq ""} { return {} }
+        set children {}
+        # a tile's clock pin leads on to the net of the same name inside it
+        set loads {}
+        set nets [list $net]
+        while {[llength $nets]} {
+            set here [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach load [get_pins -quiet -of_objects $here -filter "direction == input"] {
+                if {[get_property [get_cells -of_objects $load] is_hierarchical]} {
+                    set inner [get_nets -quiet [get_full_name $load]]
+                    if {$inner eq ""} { give_up "skew under the bound" "no net inside [get_full_name $load]" }
+                    lappend nets $inner
+                } else {
+                    lappend loads $load
+                }
+            }
+        }
+        foreach load $loads {
+            set name [get_full_name $load]
+            if {[dict exists $::sink_pins $name]} {
+                lassign [dict get $::sink_pins $name] late early
+                dict set ::reached $name 1
+                lappend children [list $late $name $early $name]
+                continue
+            }
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                if {![llength [get_property $output clocks]]} continue
+                set below [walk $output]
+                if {[llength $below]} { lappend children $below }
+            }
+        }
+        if {![llength $children]} { return {} }
+        # the worst pair of sinks under two different children of this driver
+        if {[llength $children] > 1} {
+            set credit [pin_credit $driver]
+            set lates {}
+            set earlies {}
+            set index 0
+            foreach child $children {
+                lappend lates [list [lindex $child 0] [lindex $child 1] $index]
+                lappend earlies [list [lindex $child 2] [lindex $child 3] $index]
+                incr index
+            }
+            foreach late [lrange [lsort -real -decreasing -index 0 $lates] 0 1] {
+                foreach early [lrange [lsort -real -increasing -index 0 $earlies] 0 1] {
+                    if {[lindex $late 2] == [lindex $early 2]} continue
+                    set skew [expr {[lindex $late 0] - [lindex $early 0] - $credit}]
+                    if {$skew > [lindex $::worst_pair 0]} {
+                        set ::worst_pair [list $skew [lindex $late 1] [lindex $early 1] [get_full_name $driver]]
+                    }
+                }
+            }
+        }
+        set late [lindex [lsort -real -decreasing -index 0 $children] 0]
+        set early [lindex [lsort -real -increasing -index 2 $children] 0]
+        return [list [lindex $late 0] [lindex $late 1] [lindex $early 2] [lindex $early 3]]
+    }
+    walk [get_ports clk]
+    set missed [expr {[dict size $sink_pins] - [dict size $reached]}]
+    if {$missed} { give_up "skew under the bound" "$missed of [dict size $sink_pins] sinks not reached from the clock port" }
+    lassign $worst_pair bound_skew late_sink early_sink branch
+    figure "skew at midpoints" [format "%.1f ps" $overall]
+    verdict [expr {$bound_skew <= $skew_limit}] "skew under the bound" \
+        [format "%.1f ps, late at %s against early at %s, paths part at %s; %d sinks, limit %.0f ps" \
+             $bound_skew $late_sink $early_sink $branch [dict size $sink_pins] $skew_limit]
+} else {
+    verdict [expr {$overall <= $skew_limit}] skew [format "%.1f ps over %d sinks, limit %.0f ps, between group means %.1f ps" \
+                                                        $overall [llength $all] $skew_limit $between]
+}
 
 exit [write_report]

@@ -1,0 +1,144 @@
+# Crosstalk: timing under the coupling bound at each level and flat, skew
+# through the hierarchy under the bound, and the glitch screen and coupling
+# census of each level, all on sign-off's own extraction of the final layouts
+# (doc/plan.rst, "Crosstalk")
+
+XTALK_DIR ?= $(BUILD)/xtalk
+XTALK_MODES = func shift
+XTALK_CORNERS = SS FF
+
+# Inputs. A % stands for the corner (SS, FF). The check reads what the flows
+# and sign-off have left in build/ and never starts them, so a level without
+# its sign-off run fails here for a missing file.
+XTALK_TOP_SPEF ?= $(BUILD)/signoff/ttr_top/parasitics/%.spef
+XTALK_TILE_SPEF ?= $(BUILD)/signoff/ttr_tile/parasitics/%.spef
+XTALK_TOP_DB ?= $(TOP_DIR)/10_final.odb
+XTALK_TILE_DB ?= $(TILE_DIR)/10_final.odb
+XTALK_TOP_NETLIST ?= $(TOP_DIR)/10_final.v
+XTALK_TILE_NETLIST ?= $(TILE_DIR)/10_final.v
+
+# Glitch bar as a share of VDD, and the driver that the constraints put on
+# each input port
+XTALK_BAR ?= 0.25
+XTALK_PORT_DRIVER ?= BUFx2_ASAP7_75t_R:Y
+XTALK_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: xtalk xtalk-timing xtalk-skew xtalk-screen xtalk-selftest
+
+# Every part runs even after one has failed, and scripts/xtalk_summary.py then
+# judges all their reports: a target item that signoff/pending lists (key
+# xtalk:LEVEL:ITEM) is open, anything else that failed fails the check.
+xtalk:
+	-@$(MAKE) --no-print-directory xtalk-timing
+	-@$(MAKE) --no-print-directory xtalk-skew
+	-@$(MAKE) --no-print-directory xtalk-screen
+	@mkdir -p $(XTALK_DIR)/reports
+	@status=0; \
+	$(MAKE) --no-print-directory xtalk-selftest > $(XTALK_DIR)/reports/selftest.txt 2>&1 || status=1; \
+	grep "xtalk-selftest" $(XTALK_DIR)/reports/selftest.txt; \
+	$(PYTHON_EXE) scripts/xtalk_summary.py $(XTALK_DIR)/reports signoff/pending $(XTALK_DIR)/reports/summary.txt || status=1; \
+	exit $$status
+
+# $(call xtalk_sessions,LEVEL)
+# Setup at SS and hold at FF under the bound, both modes, one session each
+define xtalk_sessions
+	@mkdir -p $(XTALK_DIR)/reports $(XTALK_DIR)/logs
+	@status=0; \
+	for mode in $(XTALK_MODES); do \
+	  for corner in $(XTALK_CORNERS); do \
+	    report=$(XTALK_DIR)/reports/timing_$(1)_$${mode}_$${corner}.txt; \
+	    log=$(XTALK_DIR)/logs/timing_$(1)_$${mode}_$${corner}.log; \
+	    lower=$$(tr A-Z a-z <<< $$corner); \
+	    rm -f $$report; \
+	    echo "crosstalk timing $(1): $$mode $$corner, log $$log"; \
+	    XT_LEVEL=$(1) HIER_MODE=$$mode HIER_CORNER=$$corner HIER_REPORT=$$report \
+	    XT_TOP_SPEF=$(subst %,$$corner,$(XTALK_TOP_SPEF)) XT_TILE_SPEF=$(subst %,$$corner,$(XTALK_TILE_SPEF)) \
+	    XT_TOP_NETLIST=$(XTALK_TOP_NETLIST) XT_TILE_NETLIST=$(XTALK_TILE_NETLIST) \
+	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) \
+	    HIER_SDC=$(subst %,$${mode},$(HIER_SDC)) \
+	    $(call time_flat,scripts/xtalk_timing.tcl,$$log) || status=1; \
+	  done; \
+	done; \
+	tclsh scripts/hier_summary.tcl "$(1): timing under the crosstalk bound (slack in ps)" $(XTALK_DIR)/reports/timing_$(1).txt \
+	  $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(XTALK_DIR)/reports/timing_$(1)_$(mode)_$(corner).txt)) \
+	  || status=1; \
+	exit $$status
+endef
+
+xtalk-timing:
+	@status=0; \
+	$(MAKE) --no-print-directory xtalk-timing-tile || status=1; \
+	$(MAKE) --no-print-directory xtalk-timing-top || status=1; \
+	$(MAKE) --no-print-directory xtalk-timing-flat || status=1; \
+	exit $$status
+
+.PHONY: xtalk-timing-tile xtalk-timing-top xtalk-timing-flat
+xtalk-timing-tile:
+	$(call xtalk_sessions,tile)
+xtalk-timing-top:
+	$(call xtalk_sessions,top)
+xtalk-timing-flat:
+	$(call xtalk_sessions,flat)
+
+# Skew through the hierarchy under the bound: the hierarchy's skew sessions on
+# sign-off's extraction, read as the bound reads it
+xtalk-skew:
+	@$(MAKE) --no-print-directory hier-skew HIER_DIR=$(XTALK_DIR)/skew HIER_PARASITICS=bound \
+	  HIER_TOP_SPEF=$(XTALK_TOP_SPEF) HIER_TILE_SPEF=$(XTALK_TILE_SPEF) HIER_SPEF_CORNER_CASE=upper
+	@mkdir -p $(XTALK_DIR)/reports
+	cp $(XTALK_DIR)/skew/reports/hier_skew.txt $(XTALK_DIR)/reports/skew.txt
+
+# $(call xtalk_table,LEVEL,CORNER,DB,SPEF,SDC)
+define xtalk_table
+	XT_LEVEL=$(1) XT_CORNER=$(2) XT_DB=$(3) XT_SPEF=$(subst %,$(2),$(4)) XT_SDC=$(5) \
+	  XT_TABLE=$(XTALK_DIR)/tables/$(1)_$(2).tsv \
+	  $(call layout,scripts/xtalk_nets.tcl,$(XTALK_DIR)/logs/nets_$(1)_$(2).log)
+endef
+
+# $(call xtalk_screen,LEVEL,SPEF,OPTIONS)
+define xtalk_screen
+	$(PYTHON_EXE) scripts/xtalk_screen.py --level $(1) --spef $(subst %,SS,$(2)) \
+	  --table-ss $(XTALK_DIR)/tables/$(1)_SS.tsv --table-ff $(XTALK_DIR)/tables/$(1)_FF.tsv \
+	  --libs-ss $(LIBS_SS) $(XTALK_SRAM_LIB) $(if $(filter top,$(1)),$(TILE_LIB_SS)) \
+	  --libs-ff $(LIBS_FF) $(XTALK_SRAM_LIB) $(if $(filter top,$(1)),$(TILE_LIB_FF)) \
+	  --port-driver $(XTALK_PORT_DRIVER) --bar $(XTALK_BAR) $(3) --report $(XTALK_DIR)/reports/screen_$(1).txt
+endef
+
+xtalk-screen:
+	@mkdir -p $(XTALK_DIR)/reports $(XTALK_DIR)/logs $(XTALK_DIR)/tables
+	@rm -f $(XTALK_DIR)/reports/screen_*.txt $(XTALK_DIR)/tables/*
+	@status=0; \
+	for corner in $(XTALK_CORNERS); do \
+	  $(call xtalk_table,tile,$$corner,$(XTALK_TILE_DB),$(XTALK_TILE_SPEF),constraints/ttr_tile_func.sdc) || status=1; \
+	  $(call xtalk_table,top,$$corner,$(XTALK_TOP_DB),$(XTALK_TOP_SPEF),constraints/ttr_top_func.sdc) || status=1; \
+	done; \
+	$(call xtalk_screen,tile,$(XTALK_TILE_SPEF),--write-kinds $(XTALK_DIR)/tables/tile_kinds.txt) || status=1; \
+	$(call xtalk_screen,top,$(XTALK_TOP_SPEF),--tile-kinds $(XTALK_DIR)/tables/tile_kinds.txt) || status=1; \
+	exit $$status
+
+# The screen seen to fail on a bad input: a copy of the tile's SPEF in which
+# the clock root net's coupling capacitances are raised fiftyfold, a copy with
+# every coupling capacitance grounded, and a missing file. Each run must fail,
+# and on the item that the bad input breaks.
+XTALK_SELFTEST_NET ?= clknet_0_clk
+xtalk-selftest:
+	@mkdir -p $(XTALK_DIR)/selftest
+	$(PYTHON_EXE) scripts/xtalk_bad_spef.py raise $(XTALK_SELFTEST_NET) 50 $(subst %,SS,$(XTALK_TILE_SPEF)) $(XTALK_DIR)/selftest/raised.spef
+	$(PYTHON_EXE) scripts/xtalk_bad_spef.py ground - 0 $(subst %,SS,$(XTALK_TILE_SPEF)) $(XTALK_DIR)/selftest/grounded.spef
+	@rm -f $(XTALK_DIR)/selftest/missing.spef
+	@status=0; \
+	for case in "raised:glitch clock:" "grounded:coupling present:" "missing:inputs:"; do \
+	  bad=$${case%%:*}; item=$${case#*:}; \
+	  if $(PYTHON_EXE) scripts/xtalk_screen.py --level tile --spef $(XTALK_DIR)/selftest/$$bad.spef \
+	      --table-ss $(XTALK_DIR)/tables/tile_SS.tsv --table-ff $(XTALK_DIR)/tables/tile_FF.tsv \
+	      --libs-ss $(LIBS_SS) $(XTALK_SRAM_LIB) --libs-ff $(LIBS_FF) $(XTALK_SRAM_LIB) \
+	      --port-driver $(XTALK_PORT_DRIVER) --bar $(XTALK_BAR) --report $(XTALK_DIR)/selftest/screen_$$bad.txt \
+	      > $(XTALK_DIR)/selftest/screen_$$bad.log 2>&1; then \
+	    echo "FAIL xtalk-selftest: the screen passed the $$bad SPEF"; status=1; \
+	  elif grep -q "^FAIL tile $$item" $(XTALK_DIR)/selftest/screen_$$bad.txt; then \
+	    echo "PASS xtalk-selftest: the screen failed the $$bad SPEF:"; grep -h "^FAIL tile $$item" $(XTALK_DIR)/selftest/screen_$$bad.txt | sed 's/^/  /'; \
+	  else \
+	    echo "FAIL xtalk-selftest: the $$bad SPEF failed, but not on $$item"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -5,8 +5,10 @@ Writes one row for each round of repair_routed_timing (tools/top_routed_hooks.tc
 whether it was kept or undone, what it added (buffers of the limit repair, setup
 and hold buffers, resized cells, nets that its noise cures buffered) and the
 slacks and limit count with which it ended. The first row is the routed design
-before any round. A log without the repair's opening line, or a round without
-an end, fails.
+before any round. The repair's closing line ends the table, so that later steps
+of the route (the hold step under the crosstalk bound) are not counted into
+it. A log without the repair's opening or closing line, or a round without an
+end, fails.
 
 usage: routed_rounds.py ROUTE_LOG OUTPUT
 """
@@ -16,8 +18,9 @@ import sys
 
 OPEN = re.compile(r"\[INFO RCX-0910\] Routed: setup slack (-?[0-9.]+), total (-?[0-9.]+), "
                   r"hold slack (-?[0-9.]+), pins at or over limits (\d+)")
-END = re.compile(r"\[INFO RCX-091[12]\] Round (\d+) (kept|undone)\b.*?setup slack (-?[0-9.]+), "
-                 r"total (-?[0-9.]+), hold slack (-?[0-9.]+), pins at or over limits (\d+)")
+END = re.compile(r"\[INFO RCX-091[12]\] Round (\d+) (kept|undone)\b(?:.*?setup slack (-?[0-9.]+), "
+                 r"total (-?[0-9.]+), hold slack (-?[0-9.]+), pins at or over limits (\d+))?")
+CLOSE = re.compile(r"\[INFO RCX-0916\] The session holds the repair's working parasitics")
 COUNTS = {
     "limit_buffers": re.compile(r"\[INFO RSZ-0038\] Inserted (\d+) buffers"),
     "setup_buffers": re.compile(r"\[INFO RSZ-0040\] Inserted (\d+) buffers"),
@@ -35,6 +38,7 @@ def main():
     log, output = sys.argv[1:]
     rows = []
     counts = None
+    closed = False
     with open(log) as handle:
         for line in handle:
             match = OPEN.search(line)
@@ -46,19 +50,25 @@ def main():
                 continue
             if counts is None:
                 continue
+            if CLOSE.search(line):
+                closed = True
+                break
             for key, pattern in COUNTS.items():
                 found = pattern.search(line)
                 if found:
                     counts[key] += int(found.group(1))
             match = END.search(line)
             if match:
-                number, result, setup, tns, hold, pins = match.groups()
-                rows.append([number, result, setup, tns, hold, pins] + [str(counts[key]) for key in COUNTS])
+                # an undone round may end without its figures ("too little gain")
+                number, result, *figures = match.groups()
+                rows.append([number, result] + [value or "-" for value in figures] + [str(counts[key]) for key in COUNTS])
                 counts = dict.fromkeys(COUNTS, 0)
     if not rows:
         sys.exit(f"routed_rounds: no repair on extracted wires in {log}")
     if any(counts.values()):
         sys.exit(f"routed_rounds: {log} ends inside a round")
+    if not closed:
+        sys.exit(f"routed_rounds: {log} has no closing line of the repair")
     widths = [max(len(column), *(len(str(row[i])) for row in rows)) for i, column in enumerate(COLUMNS)]
     with open(output, "w") as handle:
         handle.write(f"# Rounds of the repair on extracted wires, from {log}\n")

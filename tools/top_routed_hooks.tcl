@@ -13,3 +13,30 @@ repair_routed_timing -setup_margin 45 -hold_margin 10 -hold_args {-hold_missed_o
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_time_limit 1200}
 set_dont_use $delay_cells
+
+# laypnr's noise cures on the nets that the glitch screen judges, and on no other
+# (flow/xtalk_rules.tcl names them: clock-gate enables, scan enable, reset, SRAM
+# clock and control, and the tiles' enable and scan enable). Every other net is
+# held untouched for these rounds, so that the cures that cost release 1.2 some
+# 2,000 buffers on nets within their limits stay off them.
+set judged [dict create]
+foreach net [xtalk_quiet_nets] {
+    dict set judged [$net getName] 1
+}
+set untouched {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $judged [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend untouched $net
+}
+set_signoff_parts -noise_cures 1
+unset_dont_use $delay_cells
+repair_routed_timing -rounds 2 -setup_margin 45 -hold_margin 10 -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args {-droute_time_limit 600}
+set_dont_use $delay_cells
+set_signoff_parts -noise_cures 0
+foreach net $untouched {
+    $net setDoNotTouch 0
+}
+puts "noise cures on [dict size $judged] judged nets, [llength $untouched] others held"

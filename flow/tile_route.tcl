@@ -8,6 +8,12 @@ open_stage 8_cts
 constrain_on_tree $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Spacing against crosstalk on the clock nets and the nets that the glitch
+# screen judges, and four-fold drivers for the weakest of the latter, those of
+# 30 um or more (flow/xtalk_rules.tcl)
+source flow/xtalk_rules.tcl
+xtalk_rules
+
 # Global route
 global_route -guide_file $tile_dir/9_route.guide -congestion_report_file $tile_dir/reports/9_congestion.rpt
 estimate_parasitics -global_routing
@@ -33,6 +39,10 @@ report_corners 9_global_repair
 
 # Detailed route
 detailed_route -output_drc $tile_dir/reports/9_route_drc.rpt -top_routing_layer $top_layer
+
+# Hold under the crosstalk bound: sign-off's extraction read the tile's worst
+# end 9 ps worse under the bound than this one
+xtalk_hold_eco 8 $tile_dir/9_route.spef $tile_dir/reports/9_route_hold_drc.rpt $top_layer
 
 # ASAP7's LEF has no antenna rules, so the report stays empty.
 check_antennas -report_file $tile_dir/reports/9_antenna.rpt

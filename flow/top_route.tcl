@@ -12,6 +12,12 @@ free_scan_enable_for_repair
 set clock_layers M4-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Spacing against crosstalk on the clock nets and the nets that the glitch
+# screen judges, and four-fold drivers for the weakest of the latter, those of
+# 30 um or more (flow/xtalk_rules.tcl)
+source flow/xtalk_rules.tcl
+xtalk_rules *3 *1 *3 *1 2 4 30
+
 # Global route
 global_route -guide_file $top_dir/9_route.guide -congestion_report_file $top_dir/reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -22,6 +28,8 @@ global_route -start_incremental
 foreach hook $::env(TREE_HOOKS) {
     source $hook
 }
+# the tree's repair adds clock nets, which take the clock's rule too
+xtalk_rules *3 *1 *3 *1 2 4 30
 detailed_placement
 global_route -end_incremental
 constrain_on_tree $func_sdc -global_routing

@@ -1,0 +1,179 @@
+# Routing rules against crosstalk, shared by the route steps of both levels
+#
+# The crosstalk check (flow/xtalk.mk) showed on release 1.3 that coupling on
+# the clock nets sets most of what its bound costs hold and skew: the capture
+# clock arrives late and the launch clock early. A clock net keeps three times
+# the layer's spacing to its neighbours. The nets that the glitch screen
+# judges (clock-gate enables, scan enable, reset, the SRAMs' clock and
+# control) keep three times the spacing too, since the screen found them
+# coupled to half of their capacitance and more, with nothing to shield them,
+# and their weakest drivers are made stronger. runs/xtalk_1.rst gives the
+# figures of each rule and of the ones that were tried and dropped.
+
+# The nets that feed a pin through buffers and inverters alone, the pin's own included
+proc xtalk_nets_behind {iterm} {
+    set found {}
+    set queue [list [$iterm getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $found} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        lappend found $net
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set master [[$driver getInst] getMaster]
+            if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} { lappend queue [$input getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+# Nets whose glitches the screen judges, with the pins that make them so
+proc xtalk_quiet_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set pins {}
+        if {[string match ICG* $master]} {
+            set pins {ENA SE}
+        } elseif {[string match SDF* $master]} {
+            set pins {SE}
+        } elseif {[string match fakeram* $master]} {
+            set pins {clk ce_in we_in addr_in* w_mask_in*}
+        } elseif {$master eq "ttr_tile"} {
+            set pins {pipe_enable scan_en}
+        }
+        if {![llength $pins]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getMTerm] getName]
+            foreach pattern $pins {
+                if {[string match $pattern $name]} {
+                    lappend nets {*}[xtalk_nets_behind $iterm]
+                    break
+                }
+            }
+        }
+    }
+    # the reset registers of the top, and every net behind them through repeaters
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_enable_reset\.\w*_reset} [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set queue [list [$iterm getNet]]
+            while {[llength $queue]} {
+                set net [lindex $queue 0]
+                set queue [lrange $queue 1 end]
+                if {$net in $nets} continue
+                lappend nets $net
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+                        foreach output [[$load getInst] getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+# A buffer or inverter of WEAKEST-fold drive or less that drives a judged net
+# of MIN_UM or more (half the perimeter of its cells' box) takes the
+# DRIVE_TO-fold cell of its kind and threshold flavour: on release 1.3 the
+# worst of these nets were held by one- to three-fold repair buffers and
+# inverters, at 2.1 to 9.4 kohm at SS, against 1.6 to 3.0 kohm for the
+# four-fold cells. Eight-fold cells and doubled widths on these nets were
+# tried at the top and lost more than they gained (runs/xtalk_1.rst).
+proc xtalk_strong_driver {net {weakest 2} {drive_to 4} {min_um 30}} {
+    set block [ord::get_db_block]
+    set xl 1e12; set yl 1e12; set xh -1e12; set yh -1e12
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set xl [expr {min($xl, [$box xMin])}]; set yl [expr {min($yl, [$box yMin])}]
+        set xh [expr {max($xh, [$box xMax])}]; set yh [expr {max($yh, [$box yMax])}]
+    }
+    if {($xh - $xl + $yh - $yl) < $min_um * [$block getDbUnitsPerMicron]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind drive flavour]} { return 0 }
+        if {$drive > $weakest} { return 0 }
+        set stronger [[ord::get_db] findMaster ${kind}x${drive_to}_$flavour]
+        if {$stronger eq "NULL" || [$inst isDoNotTouch]} { return 0 }
+        $inst swapMaster $stronger
+        return 1
+    }
+    return 0
+}
+
+# Rules of a level: CLOCK_SPACING (or none) and CLOCK_WIDTH for every clock
+# net, QUIET_SPACING and QUIET_WIDTH for the judged nets, and the drive of
+# their weak drivers (xtalk_strong_driver: WEAKEST, DRIVE_TO, MIN_UM)
+proc xtalk_rules {{clock_spacing *3} {clock_width *1} {quiet_spacing *3} {quiet_width *1} {weakest 2} {drive_to 4} {min_um 30}} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule xtalk_quiet] eq "NULL"} {
+        if {$clock_spacing ne "none"} {
+            create_ndr -name xtalk_clock -spacing $clock_spacing -width $clock_width
+        }
+        create_ndr -name xtalk_quiet -spacing $quiet_spacing -width $quiet_width
+    }
+    set clocks 0
+    if {$clock_spacing ne "none"} {
+        assign_ndr -ndr xtalk_clock -all_clocks
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK"} { incr clocks }
+        }
+    }
+    set count 0
+    set stronger 0
+    foreach net [xtalk_quiet_nets] {
+        if {[$net getSigType] eq "CLOCK"} continue
+        $net setNonDefaultRule [$block findNonDefaultRule xtalk_quiet]
+        incr stronger [xtalk_strong_driver $net $weakest $drive_to $min_um]
+        incr count
+    }
+    puts "xtalk rules: $clocks clock nets at $clock_spacing the spacing and $clock_width the width, $count enable, reset and SRAM control nets at $quiet_spacing and $quiet_width, $stronger of their drivers made ${drive_to}-fold"
+}
+
+# Hold under the crosstalk bound, as a scripted step on the routed layout
+# The layout is extracted, and the timer reads the result as the bound does:
+# early arrivals without coupling and late ones with it doubled, on data and
+# clock nets alike. The ends that miss the margin there get delay cells, only
+# the nets that change are routed again, and the other cells keep their
+# places. This extraction reads less coupling than sign-off's (on release
+# 1.3's top, half of the wire capacitance against 62%, and 17 ps less of hold
+# cost under the bound at the worst end), and the margin allows for that.
+proc xtalk_hold_eco {margin spef drc_report top_layer} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -max -coupling_reduction_factor 2.0 $spef
+    read_spef -min -coupling_reduction_factor 0.0 $spef
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    set before [llength [$block getInsts]]
+    global_route -start_incremental
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin {*}$::step_options(xtalk_hold)
+    set_dont_use $delay_cells
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -top_routing_layer $top_layer
+    puts "xtalk hold: [expr {[llength [$block getInsts]] - $before}] cells added for hold under the bound at a margin of $margin ps"
+}

@@ -140,3 +140,24 @@ $(ECO_TOP_DIR)/stamps/model_$(1): $(ECO_TOP_DIR)/10_final.odb $(TILE_LIB_$(1)) f
 	$$(call content_stamp,$$(TOP_STAMP) $$(LIBS_$(1)) $$(SRAM_LIB))
 endef
 $(foreach corner,SS TT FF,$(eval $(call eco_top_model,$(corner))))
+
+# The crosstalk check on an ECO's layout, after the ECO's sign-off runs, which
+# leave their extractions in build/signoff/NAME. A tile ECO is checked in the
+# tile alone, in the top on its views, and flat with its netlist; a top ECO in
+# the top alone and flat, with the base tile.
+.PHONY: tile-eco-xtalk top-eco-xtalk
+tile-eco-xtalk:
+	$(call require_eco)
+	$(MAKE) --no-print-directory xtalk XTALK_DIR=$(ECO_CHIP_DIR)/xtalk \
+	  XTALK_TILE_DB=$(ECO_TILE_DIR)/10_final.odb XTALK_TILE_NETLIST=$(ECO_TILE_DIR)/10_final.v \
+	  XTALK_TILE_SPEF=$(BUILD)/signoff/ttr_tile-eco-$(ECO)/parasitics/%.spef \
+	  XTALK_TOP_SPEF=$(BUILD)/signoff/ttr_top-eco-$(ECO)/parasitics/%.spef \
+	  HIER_TILE_NETLIST=$(ECO_TILE_DIR)/views/ttr_tile.v \
+	  TILE_LIB_SS=$(ECO_TILE_DIR)/views/ttr_tile_ss.lib TILE_LIB_FF=$(ECO_TILE_DIR)/views/ttr_tile_ff.lib
+
+top-eco-xtalk:
+	$(call require_eco)
+	$(MAKE) --no-print-directory xtalk XTALK_DIR=$(ECO_DIR)/xtalk \
+	  XTALK_TOP_DB=$(ECO_TOP_DIR)/10_final.odb XTALK_TOP_NETLIST=$(ECO_TOP_DIR)/10_final.v \
+	  XTALK_TOP_SPEF=$(BUILD)/signoff/ttr_top-eco-$(ECO)/parasitics/%.spef \
+	  HIER_TOP_NETLIST=$(ECO_TOP_DIR)/10_final.v

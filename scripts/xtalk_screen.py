@@ -452,9 +452,9 @@ def read_table(path):
             if line.startswith("#") or not line.strip():
                 continue
             parts = line.rstrip("\n").split("\t")
-            if len(parts) != 7:
+            if len(parts) != 8:
                 raise InputError("net table %s line %d not parsed" % (path, number))
-            name, sigtype, driver, clock, edge, slack, layers = parts
+            name, sigtype, driver, clock, edge, slack, layers, rule = parts
             lengths = {}
             for item in filter(None, layers.split(",")):
                 layer, length = item.split(":")
@@ -465,6 +465,7 @@ def read_table(path):
                 "edge": None if edge == "-" else float(edge),
                 "slack": None if slack == "-" else float(slack),
                 "lengths": lengths,
+                "rule": rule,
             }
     if not rows:
         raise InputError("net table %s holds no net" % path)
@@ -779,6 +780,26 @@ def main():
                 (layer_clock if name in clock_nets else layer_totals)[layer] += value
     note("routed length by layer (mm), signal: %s" % ", ".join("%s %.2f" % (layer, value / 1000) for layer, value in sorted(layer_totals.items())))
     note("routed length by layer (mm), clock:  %s" % ", ".join("%s %.2f" % (layer, value / 1000) for layer, value in sorted(layer_clock.items())))
+
+    # Wire under the non-default rules, and the tracks that their spacing
+    # takes: a wire that keeps K times the layer's spacing to either side
+    # blocks about 2 (K - 1) s / p more tracks than a plain one, where s is
+    # the spacing and p the pitch (s / p is one half on M2 to M7)
+    rules = collections.defaultdict(lambda: [0, 0.0])
+    for name in nets:
+        row = tables["SS"].get(name, {})
+        if row.get("rule", "-") != "-":
+            rules[row["rule"]][0] += 1
+            rules[row["rule"]][1] += total_length(name)
+    note()
+    if rules:
+        for rule, (count, length) in sorted(rules.items()):
+            spacing = {"xtalk_clock": 3, "xtalk_quiet": 3, "CTS_NDR_0": 2}.get(rule)
+            extra = "" if spacing is None else ", about %.1f mm of tracks more than plain wires" % (
+                length / 1000 * (spacing - 1))
+            note("non-default rule %s: %d nets, %.2f mm of wire%s" % (rule, count, length / 1000, extra))
+    else:
+        note("no net has a non-default rule")
 
     # The coupling that neither level's extraction holds: top M7 over a tile
     # and the tile's M6 beneath, bounded by a wire's capacitance to a full

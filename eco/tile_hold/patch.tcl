@@ -1,8 +1,9 @@
-# Hold at FF: a spare delay cell in front of the tile's worst hold end, the
-# scan input of tower_s2[62], which release 1.2 signed off at +11.0 ps and
-# release 1.3 at +11.1 ps
+# Hold at FF: a spare delay cell in front of the tile's worst hold end. Releases
+# 1.2 and 1.3 had it at the scan input of tower_s2[62] (+11.0 and +11.1 ps); on
+# release 1.4's base, whose route ends with the hold step under the crosstalk
+# bound, it is the scan input of break_s4[4] (+9.9 ps).
 
-set endpoint {tower_s2[62]$_DFF_P_}
+set endpoint {break_s4[4]$_DFF_P_}
 eco_watch $endpoint SI
 set delay [eco_pick_spare delay $endpoint]
 eco_insert_before [eco_iterm $endpoint SI] $delay

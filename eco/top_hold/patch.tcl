@@ -1,9 +1,13 @@
 # Hold at FF: a spare delay cell in front of the top's worst hold end. Release
-# 1.2 had it at the scan input of the row 1 copy of offset_east_s3[23] (+5.9 ps);
-# on release 1.3's base it is the scan input of merge_s12[50] in the second
-# half of the output merge (+8.4 ps), fed from merge_s12[25] of the first half.
+# 1.2 had it at the scan input of the row 1 copy of offset_east_s3[23] (+5.9 ps),
+# release 1.3 at the scan input of merge_s12[50] in the output merge (+8.4 ps);
+# on release 1.4's base it is address bit 4 of the gain SRAM u_gain_a (+8.9 ps),
+# from table_address[4] through the buffer load_slew11239, which stands 20 um
+# below the pin. The spare is picked near that buffer, since the SRAM's own
+# centre lies far inside the macro.
 
-set endpoint {u_output_merge.g_half[1].merge_s12[50]$_DFF_P_}
-eco_watch $endpoint SI
-set delay [eco_pick_spare delay $endpoint]
-eco_insert_before [eco_iterm $endpoint SI] $delay
+set sram u_gain_a.u_macro
+set pin {addr_in[4]}
+eco_watch $sram $pin
+set delay [eco_pick_spare delay load_slew11239]
+eco_insert_before [eco_iterm $sram $pin] $delay

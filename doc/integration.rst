@@ -143,6 +143,37 @@ configuration sets for each, so their share is an estimate (see
 rails drop most at the north side of the feeder strip, about 14.5 um from
 the south edge.
 
+Crosstalk
+---------
+
+Sign-off times every net with its coupling capacitance as if its neighbours
+were quiet. From release 1.4 the block's own crosstalk check (``make
+xtalk``, the plan's "Crosstalk" section) bounds what coupling can cost: late
+arrivals with every coupling capacitance of sign-off's extraction doubled,
+early ones with none, on data and clock nets alike, and a glitch estimate
+for every held net against a bar of 25% of VDD. Under that bound the tile
+meets setup and hold (+11.9 and +1.7 ps) and has no glitch over the bar;
+the top and the whole design flat miss it, and these items stand open in
+``signoff/pending`` with their figures (release-1.4, ``runs/xtalk_1.rst``):
+
+=============================================== ============= =============
+Figure (release 1.4)                            Top           Flat
+=============================================== ============= =============
+setup under the bound, SS                       -114.0 ps     -131.6 ps
+hold under the bound, FF                        -39.5 ps      -39.5 ps
+skew through the hierarchy under the bound      \-            141.1 ps (SS)
+judged nets over the glitch bar                 34            \-
+=============================================== ============= =============
+
+The bound takes every neighbour to switch against a net at the worst time,
+so it is an upper bound, not a forecast; a chip team with a timing-window
+analysis of its own will read less. The coupling that the hierarchical
+extraction leaves out is the top's M7 over the tiles (33 nets, 2.67 mm of
+wire, at most 171 fF on a plane bound) against the tiles' M6. Wires of the
+chip over the block are not counted either; the block uses M8 and M9 for its
+supply grid alone. Clock nets at both levels, and the nets that the screen
+judges, keep three times the layer's spacing.
+
 Link sender and reset
 ---------------------
 

@@ -2,18 +2,18 @@ name,figure,value
 ttr_tile,bench_cycles,3007
 ttr_tile,bench_latency_cycles,12
 ttr_tile,bench_towers_per_crossing,192
-ttr_tile,cell_area_um2,2130.93
+ttr_tile,cell_area_um2,2131.51
 ttr_tile,core_area_um2,3150.45
 ttr_tile,die_area_um2,3280.5
 ttr_tile,excepted_endpoints,0
 ttr_tile,exceptions,2
-ttr_tile,hold_slack_ns,0.011131
+ttr_tile,hold_slack_ns,0.009886
 ttr_tile,period_ns,0.891
-ttr_tile,power_mw,8.4329
-ttr_tile,setup_slack_ns,0.043418
+ttr_tile,power_mw,8.43183
+ttr_tile,setup_slack_ns,0.051523
 ttr_tile,synth_cells,11469
 ttr_tile,timed_endpoints,9630
-ttr_tile,wire_length_um,71849.3
+ttr_tile,wire_length_um,72232.6
 ttr_tile-eco-tile_hold,bench_cycles,3007
 ttr_tile-eco-tile_hold,bench_latency_cycles,12
 ttr_tile-eco-tile_hold,bench_towers_per_crossing,192
@@ -32,19 +32,19 @@ ttr_tile-eco-tile_hold,wire_length_um,71862.6
 ttr_top,bench_cycles,3007
 ttr_top,bench_latency_cycles,12
 ttr_top,bench_towers_per_crossing,192
-ttr_top,cell_area_um2,2979.98
+ttr_top,cell_area_um2,3039.87
 ttr_top,core_area_um2,54010.2
 ttr_top,die_area_um2,55113
 ttr_top,excepted_endpoints,0
 ttr_top,exceptions,2
-ttr_top,hold_slack_ns,0.008404
-ttr_top,own_power_mw,16.9393
+ttr_top,hold_slack_ns,0.008876
+ttr_top,own_power_mw,17.3051
 ttr_top,period_ns,0.891
-ttr_top,power_mw,113.977
-ttr_top,setup_slack_ns,0.092543
-ttr_top,synth_cells,11277
+ttr_top,power_mw,114.312
+ttr_top,setup_slack_ns,0.08075
+ttr_top,synth_cells,11285
 ttr_top,timed_endpoints,33104
-ttr_top,wire_length_um,722990
+ttr_top,wire_length_um,730038
 ttr_top-eco-tile_hold,bench_cycles,3007
 ttr_top-eco-tile_hold,bench_latency_cycles,12
 ttr_top-eco-tile_hold,bench_towers_per_crossing,192

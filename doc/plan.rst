@@ -326,9 +326,10 @@ What the hierarchical extraction leaves out:
 The make target fails on a missing or unparsed SPEF, on one that holds no
 coupling capacitance, on a net table that does not match it, on a driver
 without a delay table, and on a missed bar. ``make xtalk-selftest`` runs the
-screen on copies of the tile's SPEF with one clock-gate enable net's coupling
-raised fiftyfold, with all couplings grounded, and on a missing file, and
-passes only if all three fail. A target that three attempts miss stays open
+screen on copies of the tile's SPEF with the clock root net's coupling raised
+fiftyfold and with all couplings grounded, and on a missing file, and passes
+only if each run fails on the item that its bad input breaks; ``make xtalk``
+runs it after the screen. A target that three attempts miss stays open
 with a row ``xtalk:LEVEL:ITEM`` in ``signoff/pending``, and the check fails
 on a row under which nothing fails.
 

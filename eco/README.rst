@@ -32,6 +32,11 @@ configurations, for example::
     signoff run eco/tile_hold/ttr_tile.toml
     signoff run eco/tile_hold/ttr_top.toml
     make tile-eco-checks ECO=tile_hold
+    make tile-eco-xtalk ECO=tile_hold
+
+``make tile-eco-xtalk`` and ``make top-eco-xtalk`` run the crosstalk check
+(``make xtalk``) on the ECO's layout and on the extractions that its sign-off
+runs leave in ``build/signoff``.
 
 The configurations include the level's limits and shared settings, so the
 limits and goals are those of the base layout. Their ``[frozen]`` table starts
@@ -70,6 +75,10 @@ Rehearsals
 
 ``tile_hold`` and ``top_hold`` raise the worst hold end at FF of each level by
 a spare delay cell, with the function unchanged. Their runs on release 1.2's
-base are recorded in ``runs/eco_rehearsal_1.rst``, and those on release
-1.3's base, where the top's patch follows its new worst hold end, in
-``runs/eco_rehearsal_2.rst``.
+base are recorded in ``runs/eco_rehearsal_1.rst``, those on release 1.3's
+base, where the top's patch follows its new worst hold end, in
+``runs/eco_rehearsal_2.rst``, and those on release 1.4's base, where both
+patches follow their level's new worst hold end (the scan input of
+``break_s4[4]`` in the tile, address bit 4 of the SRAM ``u_gain_a`` at the
+top), with the crosstalk check on their layouts, in
+``runs/eco_rehearsal_3.rst``.

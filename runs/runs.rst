@@ -684,6 +684,94 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `release-1.3`_
+   * - xtalk-1.3
+     - both
+     - 78c0bb3 (layouts), d91b689 (check)
+     - ``make xtalk`` on run release-1.3's build: tile setup +16.9, hold -1.4 ps under the bound; top -207.7 / -36.7 ps; flat -224.5 / -37.6 ps; skew under the bound 155.4 ps; 4 judged tile nets and 143 top nets over the glitch bar
+     - +92.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-1`_
+   * - xtalk-a1 to xtalk-a10
+     - both
+     - before 2c4707c
+     - ten attempts at the causes, each judged by ``make xtalk`` on sign-off's extraction (``--only parasitics``); two did not route; the best, xtalk-a7 (tile) and xtalk-a8 (top), became release 1.4
+     - see record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `xtalk-1`_
+   * - tile-xtalk-record
+     - ttr_tile
+     - 2c4707c
+     - xtalk-a7's tile rebuilt from the commit (bit for bit); ``--record`` run: SIGNOFF PASS, 8.4318 mW; a ``--release`` run with the new ``signoff/pending``: SIGNOFF PASS, 29 checks
+     - +51.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `xtalk-1`_
+   * - top-xtalk-record
+     - ttr_top
+     - 2c4707c
+     - xtalk-a8's top rebuilt from the commit (bit for bit); ``--record`` run: SIGNOFF PASS, 30 checks, own power 17.305 mW, 19,775 cells
+     - +80.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-1`_
+   * - eco-tile-hold-3
+     - ttr_tile
+     - d91b689
+     - metal-only ECO on release 1.4's base: the spare delay cell at ``break_s4[4]/SI``, hold there +10.2 to +73.2 ps (stage); SIGNOFF PASS, frozen base layers, 5 nets rerouted; crosstalk as on the base
+     - +51.5
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `eco-rehearsal-3`_
+   * - eco-tile-hold-top-3
+     - ttr_top
+     - d91b689
+     - @@ECOTOPONTILE@@
+     - +80.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-3`_
+   * - eco-top-hold-3
+     - ttr_top
+     - d91b689
+     - metal-only ECO on release 1.4's base: a spare delay cell at ``u_gain_a``'s ``addr_in[4]``, hold there +10.7 to +87.0 ps (stage); SIGNOFF PASS, frozen base layers, 148 nets rerouted (3 touched); one more SRAM control net over the glitch bar
+     - +80.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-3`_
+   * - release-1.4
+     - both
+     - 80977aa
+     - release 1.4: ``make signoff`` in a clean checkout, 52.3 min, SIGNOFF PASS at both levels at the release bars (top goals +45 ps and 20.30 mW), every own check and the views pass, the crosstalk check OPEN on its ten pending items; own power 17.305 mW, flat +44.2/+10.0 ps; layouts bit for bit those of tile-xtalk-record and top-xtalk-record
+     - +80.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.4`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -709,6 +797,9 @@ Commits are those of the flow and RTL that the run used.
 .. _spares-1: spares_1.rst
 .. _eco-rehearsal-1: eco_rehearsal_1.rst
 .. _release-1.2: release_1_2.rst
+.. _xtalk-1: xtalk_1.rst
+.. _release-1.4: release_1_4.rst
+.. _eco-rehearsal-3: eco_rehearsal_3.rst
 .. _routed-repair-1: routed_repair_1.rst
 .. _eco-rehearsal-2: eco_rehearsal_2.rst
 .. _release-1.3: release_1_3.rst

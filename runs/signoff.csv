@@ -17,18 +17,18 @@ ttr_tile,wire_length_um,72232.6
 ttr_tile-eco-tile_hold,bench_cycles,3007
 ttr_tile-eco-tile_hold,bench_latency_cycles,12
 ttr_tile-eco-tile_hold,bench_towers_per_crossing,192
-ttr_tile-eco-tile_hold,cell_area_um2,2130.93
+ttr_tile-eco-tile_hold,cell_area_um2,2131.51
 ttr_tile-eco-tile_hold,core_area_um2,3150.45
 ttr_tile-eco-tile_hold,die_area_um2,3280.5
 ttr_tile-eco-tile_hold,excepted_endpoints,0
 ttr_tile-eco-tile_hold,exceptions,2
-ttr_tile-eco-tile_hold,hold_slack_ns,0.011176
+ttr_tile-eco-tile_hold,hold_slack_ns,0.010944
 ttr_tile-eco-tile_hold,period_ns,0.891
-ttr_tile-eco-tile_hold,power_mw,8.43337
-ttr_tile-eco-tile_hold,setup_slack_ns,0.04342
+ttr_tile-eco-tile_hold,power_mw,8.4319
+ttr_tile-eco-tile_hold,setup_slack_ns,0.051524
 ttr_tile-eco-tile_hold,synth_cells,11469
 ttr_tile-eco-tile_hold,timed_endpoints,9630
-ttr_tile-eco-tile_hold,wire_length_um,71862.6
+ttr_tile-eco-tile_hold,wire_length_um,72252.8
 ttr_top,bench_cycles,3007
 ttr_top,bench_latency_cycles,12
 ttr_top,bench_towers_per_crossing,192
@@ -48,32 +48,32 @@ ttr_top,wire_length_um,730038
 ttr_top-eco-tile_hold,bench_cycles,3007
 ttr_top-eco-tile_hold,bench_latency_cycles,12
 ttr_top-eco-tile_hold,bench_towers_per_crossing,192
-ttr_top-eco-tile_hold,cell_area_um2,2979.98
+ttr_top-eco-tile_hold,cell_area_um2,3039.87
 ttr_top-eco-tile_hold,core_area_um2,54010.2
 ttr_top-eco-tile_hold,die_area_um2,55113
 ttr_top-eco-tile_hold,excepted_endpoints,0
 ttr_top-eco-tile_hold,exceptions,2
-ttr_top-eco-tile_hold,hold_slack_ns,0.008404
-ttr_top-eco-tile_hold,own_power_mw,16.9393
+ttr_top-eco-tile_hold,hold_slack_ns,0.008876
+ttr_top-eco-tile_hold,own_power_mw,17.3051
 ttr_top-eco-tile_hold,period_ns,0.891
-ttr_top-eco-tile_hold,power_mw,113.981
-ttr_top-eco-tile_hold,setup_slack_ns,0.092543
-ttr_top-eco-tile_hold,synth_cells,11277
+ttr_top-eco-tile_hold,power_mw,46.8576
+ttr_top-eco-tile_hold,setup_slack_ns,0.08075
+ttr_top-eco-tile_hold,synth_cells,11285
 ttr_top-eco-tile_hold,timed_endpoints,33104
-ttr_top-eco-tile_hold,wire_length_um,722990
+ttr_top-eco-tile_hold,wire_length_um,730038
 ttr_top-eco-top_hold,bench_cycles,3007
 ttr_top-eco-top_hold,bench_latency_cycles,12
 ttr_top-eco-top_hold,bench_towers_per_crossing,192
-ttr_top-eco-top_hold,cell_area_um2,2979.98
+ttr_top-eco-top_hold,cell_area_um2,3039.87
 ttr_top-eco-top_hold,core_area_um2,54010.2
 ttr_top-eco-top_hold,die_area_um2,55113
 ttr_top-eco-top_hold,excepted_endpoints,0
 ttr_top-eco-top_hold,exceptions,2
-ttr_top-eco-top_hold,hold_slack_ns,0.008559
-ttr_top-eco-top_hold,own_power_mw,16.9397
+ttr_top-eco-top_hold,hold_slack_ns,0.009703
+ttr_top-eco-top_hold,own_power_mw,17.3054
 ttr_top-eco-top_hold,period_ns,0.891
-ttr_top-eco-top_hold,power_mw,113.977
-ttr_top-eco-top_hold,setup_slack_ns,0.092543
-ttr_top-eco-top_hold,synth_cells,11277
+ttr_top-eco-top_hold,power_mw,114.313
+ttr_top-eco-top_hold,setup_slack_ns,0.080748
+ttr_top-eco-top_hold,synth_cells,11285
 ttr_top-eco-top_hold,timed_endpoints,33104
-ttr_top-eco-top_hold,wire_length_um,722996
+ttr_top-eco-top_hold,wire_length_um,730098

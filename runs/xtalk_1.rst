@@ -17,11 +17,11 @@ Run xtalk-1.3: ``make xtalk`` on the build of run release-1.3 (commit
 
 Census. Coupling is 61.9% of the top's wire capacitance (80.0 of 129.2 pF)
 and 47.6% of the tile's (5.6 of 11.7 pF); on clock nets 30.4% at the top and
-28.7% in the tile. At the top 6,969 signal nets carry over 60% of coupling,
-with 413 mm of their wire. The most coupled net, ``net2681``
+28.7% in the tile. At the top 6,969 signal nets, with 413 mm of wire, have more
+than 60% of their capacitance in coupling. The most coupled net, ``net2681``
 (386 um, M7, M6, M5), has 63.9 fF of coupling against 23.6 fF to ground.
-The top's clock trunks (``clknet_3_0__f_clk``, ``clknet_0__06085_``, 190 um
-on M7 and M6) carry 9 fF of coupling each, a third of their capacitance.
+The top's clock trunks (``clknet_3_0__f_clk``, ``clknet_0__06085_``, 190 um,
+mostly on M7) carry 9 fF of coupling each, a third of their capacitance.
 
 .. list-table:: Timing under the bound, release 1.3 (ps; nominal is sign-off's extraction as it is)
    :header-rows: 1
@@ -90,8 +90,8 @@ once early.
 Causes read from the reports
 ----------------------------
 
-- Setup at the top: every failing end is a feeder-to-tile tower path or a
-  table path into the spine. The worst, ``tower_s1[81]`` of tower 7 into
+- Setup at the top: the ten worst ends are feeder-to-tile tower paths, into
+  tiles 3, 6 and 7. The worst, ``tower_s1[81]`` of tower 7 into
   tile 7, runs through five one- to three-fold inverters that the setup
   repair chose, each driving 10 to 22 fF of which two thirds is coupling,
   with edges of 106 to 159 ps. Under the bound the same stages see 17 to 39
@@ -166,8 +166,8 @@ the top on sign-off's extraction as it is.
      - \-
      - \-
      - \-
-     - global route overflowed (13% of the die over capacity, GRT-0116):
-       the spine has no room for spaced buses
+     - global route ended congested (GRT-0116: 13% of the die asked for
+       more than detailed routing can fill), and the step stopped
    * - xtalk-a3
      - xtalk-a1 and a slew bound of 150 ps in the global-route repair
        (slow edges on coupled stages)
@@ -187,7 +187,7 @@ the top on sign-off's extraction as it is.
      - -54.1 (2,226)
      - 171.6
      - 4, 19, 3, 13, 14
-     - setup ends fall from 187 to 26, but the faster early data cost hold
+     - setup ends fall from 187 to 26, but hold under the bound falls by
        17 ps
    * - xtalk-a5
      - width doubled on the top's clock and judged nets, judged drivers
@@ -199,8 +199,8 @@ the top on sign-off's extraction as it is.
      - 273.6
      - 21, 22, 7, 21, 19
      - the step took 315 delay cells in the tile and 5,152 at the top; the
-       tile's power rose to 8.458 mW (goal 8.44); the wider clock wires,
-       laid after the tree was built, unbalanced it
+       tile's power rose to 8.458 mW (goal 8.44); with the wider clock wires,
+       laid after the tree was built, skew under the bound rose to 273.6 ps
    * - xtalk-a6
      - xtalk-a5 without the raised capacitance
      - +8.9 / +13.9
@@ -296,3 +296,26 @@ Release 1.4 against release 1.3
    * - top wire over the tiles on M7 (the hierarchical gap)
      - 42 nets, 3.40 mm, at most 217 fF
      - 33 nets, 2.67 mm, at most 171 fF
+   * - wire under non-default rules, top (tracks taken beyond plain wires)
+     - 4.73 mm of clock roots at twice the spacing (4.7 mm)
+     - 11.21 mm of clock (22.4 mm) and 14.94 mm of judged nets (29.9 mm), at
+       three times the spacing
+   * - wire under non-default rules, tile
+     - 0.32 mm of clock roots (0.3 mm)
+     - 4.45 mm of clock (8.9 mm) and 3.87 mm of judged nets (7.7 mm)
+   * - sign-off setup (SS) / hold (FF), top
+     - +92.5 / +8.4 ps
+     - +80.8 / +8.9 ps
+   * - sign-off setup / hold, tile
+     - +43.4 / +11.1 ps
+     - +51.5 / +9.9 ps
+   * - top's own power, tile power (TT, ``workload``)
+     - 16.94, 8.433 mW
+     - 17.31, 8.432 mW
+   * - top cells: all, flops, clock gates, hold buffers, buffers,
+       inverters, logic
+     - 19,110: 4,948, 28, 1,308, 3,184, 7,410, 2,232
+     - 19,775: 4,948, 28, 1,603, 3,465, 7,478, 2,253
+   * - wire length, top / tile
+     - 723.0 / 71.8 mm
+     - 730.0 / 72.2 mm

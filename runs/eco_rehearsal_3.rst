@@ -54,7 +54,18 @@ figures (SIGNOFF PASS, 29 checks with ``record``).
 The top then took the tile ECO's views with its own base layout
 (``eco/tile_hold/ttr_top.toml``, run eco-tile-hold-top-3)::
 
-@@TOPONTILE@@
+  PASS  slack        36 of 36 items passed, 184 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ttr_top-eco-tile_hold: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` found the tile ECO's passing run; setup +80.8 ps, hold +8.9 ps,
+114.3 mW in all and 17.31 mW of the top's own, as on the base views. A first
+run of this configuration, started while the tile ECO's ``--record`` run was
+rewriting its folder, failed ``levels`` ("no run of its own has judged this
+GDS") and read the macros' power without the tiles (46.9 mW in all); it was
+run again once the tile's run had ended.
 
 ``make tile-eco-checks ECO=tile_hold`` repeated the flat timing on the new
 views (+44.2 ps setup at SS and +10.0 ps hold at FF for the whole design,

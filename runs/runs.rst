@@ -742,7 +742,7 @@ Commits are those of the flow and RTL that the run used.
    * - eco-tile-hold-top-3
      - ttr_top
      - d91b689
-     - @@ECOTOPONTILE@@
+     - the top on eco-tile-hold-3's views with its own base layout: SIGNOFF PASS, 29 checks, own power 17.305 mW; flat +44.2/+10.0 ps, chip netlist 7 of 7; crosstalk as on the base (a first run, made while the tile's run rewrote its folder, failed ``levels``)
      - +80.8
      - 0
      - +8.9 (FF)

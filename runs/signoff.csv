@@ -56,7 +56,7 @@ ttr_top-eco-tile_hold,exceptions,2
 ttr_top-eco-tile_hold,hold_slack_ns,0.008876
 ttr_top-eco-tile_hold,own_power_mw,17.3051
 ttr_top-eco-tile_hold,period_ns,0.891
-ttr_top-eco-tile_hold,power_mw,46.8576
+ttr_top-eco-tile_hold,power_mw,114.313
 ttr_top-eco-tile_hold,setup_slack_ns,0.08075
 ttr_top-eco-tile_hold,synth_cells,11285
 ttr_top-eco-tile_hold,timed_endpoints,33104

@@ -245,15 +245,47 @@ two nets. ``make signoff`` runs it after the other own checks.
 Delay bound. The extraction is read twice into the timer: late arrivals take
 every coupling capacitance twice and early arrivals none, on data and clock
 nets alike. Every neighbour is so taken to switch against the net at the worst
-moment, with no timing windows. One clock net cannot be late and early in the
-same cycle, so common clock path pessimism is removed as in sign-off. Each
-level alone (the top on the tile's timing views) and the whole design flat
-are timed in both modes, setup at SS and hold at FF. The report lists the
-worst paths with their slack under the bound and on the extraction as it is,
-and the difference, the path's cost of coupling, also as a share of its
-arrival. Skew through the hierarchy under the bound is the latest late clock
-arrival at any sink against the earliest early one, with no credit for the
-tree that two sinks share.
+moment. One clock net cannot be late and early in the same cycle, so common
+clock path pessimism is removed as in sign-off. Each level alone (the top on
+the tile's timing views) and the whole design flat are timed in both modes,
+setup at SS and hold at FF. This window-less figure stays in every report as
+the upper bound; from release 1.5 the targets are judged with switching
+windows.
+
+Switching windows. In the bound's own session of each level, mode and corner,
+every net gets a window for each transition, from the earliest early arrival
+at any of its pins to the latest late arrival plus the transition, folded onto
+the clock period (891 ps in function, 10 ns in shift). A clock net gets both
+of its edges. The arrivals already carry the bound's cost (early arrivals with
+no coupling, late ones with twice of it), so each window is wider than the
+real one and contains it, and one pass is enough. A net that the timer gives
+no arrival is either held by case analysis or a tie cell, and then never
+switches, or is taken to switch at any time. In function mode ``scan_en`` is
+held at 0 and with it every scan enable net; in shift mode it is held at 1;
+in both, the spare clusters' tie nets and tied-off inputs are constant. Each
+report gives the counts, and the screen gives them by kind of pin. No net of
+release 1.4 was left without an arrival.
+
+``scripts/xtalk_windowed_spef.py`` then writes a copy of the extraction in
+which a coupling capacitance between two nets whose windows share an instant
+stays a coupling, and one between nets that never switch together is
+grounded on each net's own node. The copy is read with the bound's factors,
+so a neighbour counts twice late and not at all early only where its window
+overlaps the net's own, and once, as extracted, elsewhere. Flat, a tile net
+takes the union of its windows in the eight tiles. The report lists the worst
+paths under windows with their slack under windows, under the bound and on
+the extraction as it is, and their cost under each. Because the windowed
+capacitance of every net lies between the extraction's and the bound's, every
+end's windowed cost must lie between nothing and its cost under the bound;
+the check asserts this for every constrained end (to 0.05 ps) and fails where
+it does not hold.
+
+Skew through the hierarchy, under windows and under the bound, is the worst
+pair of sinks, the late arrival at one against the early arrival at the
+other, less the late-minus-early arrival (the smaller of rise and fall) of
+the last clock pin that their paths share. That pin's own spread is common
+to both sinks in one cycle, so it is credited, while everything below it is
+not.
 
 Glitch screen. A net held by its driver (the victim) gets from each
 neighbour *a* a peak estimated, as a share of VDD, by
@@ -275,11 +307,16 @@ is the coupling-weighted resistance behind which the neighbour acts.
 ``C_tot`` is the net's extracted wire capacitance; pin capacitance is left
 out, which can only raise the estimate. ``t_a`` is the neighbour's fastest
 edge at its driver (the early, coupling-free transition from 10 to 90%, over
-0.8). The terms of all neighbours are summed, so that every neighbour
-switches the same way at the same instant, and the worse of SS and FF
-counts. A neighbour without an edge (a tie cell, an undriven net) is quiet;
+0.8). A neighbour without an edge (a tie cell, an undriven net) is quiet;
 any other neighbour that the timer gives no edge takes the fastest edge of
-the level.
+the level. Without windows the terms of all neighbours are summed, so that
+every neighbour switches the same way at the same instant, and the worse of
+SS and FF counts; this stays in the report as the upper bound. Under windows
+a net is held only outside its own windows, and at each instant of that time
+only the neighbours whose windows hold the instant are summed. The worst such
+instant of any mode and corner is the net's glitch, and the bar is judged on
+it. A net without an arrival is held at any time, and a net under 5% of VDD
+without windows keeps that figure under windows.
 
 The bar is 25% of VDD. A balanced static CMOS input switches near half the
 supply, and its unity-gain points lie above a third of it at 0.63 to 0.77 V;
@@ -325,11 +362,19 @@ What the hierarchical extraction leaves out:
 
 The make target fails on a missing or unparsed SPEF, on one that holds no
 coupling capacitance, on a net table that does not match it, on a driver
-without a delay table, and on a missed bar. ``make xtalk-selftest`` runs the
-screen on copies of the tile's SPEF with the clock root net's coupling raised
-fiftyfold and with all couplings grounded, and on a missing file, and passes
-only if each run fails on the item that its bad input breaks; ``make xtalk``
-runs it after the screen. A target that three attempts miss stays open
+without a delay table, on an extracted net without a row in the windows
+(neither with windows, nor held, nor taken to switch at any time), on a
+windowed cost outside its bound, and on a missed bar. ``make xtalk-selftest``
+runs the screen on copies of the tile's SPEF with the clock root net's
+coupling raised fiftyfold and with all couplings grounded, and on a missing
+file, and passes only if each run fails on the item that its bad input
+breaks. It also moves one neighbour's window onto the edge of a held net at
+the top, the end of the net's own window, choosing the pair where this raises
+the net's glitch most, and the screen must then fail on that net. No single
+neighbour puts a held net of release 1.4 over 25%, so that run uses a bar
+halfway between the net's glitch and its glitch with the move, and a control
+run at the same bar with the windows as they are must not fail the net.
+``make xtalk`` runs the selftest after the screen. A target that three attempts miss stays open
 with a row ``xtalk:LEVEL:ITEM`` in ``signoff/pending``, and the check fails
 on a row under which nothing fails.
 

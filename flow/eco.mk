@@ -148,7 +148,7 @@ $(foreach corner,SS TT FF,$(eval $(call eco_top_model,$(corner))))
 .PHONY: tile-eco-xtalk top-eco-xtalk
 tile-eco-xtalk:
 	$(call require_eco)
-	$(MAKE) --no-print-directory xtalk XTALK_DIR=$(ECO_CHIP_DIR)/xtalk \
+	$(MAKE) --no-print-directory xtalk XTALK_DIR=$(ECO_CHIP_DIR)/xtalk XTALK_BASE=$(BUILD)/xtalk/reports \
 	  XTALK_TILE_DB=$(ECO_TILE_DIR)/10_final.odb XTALK_TILE_NETLIST=$(ECO_TILE_DIR)/10_final.v \
 	  XTALK_TILE_SPEF=$(BUILD)/signoff/ttr_tile-eco-$(ECO)/parasitics/%.spef \
 	  XTALK_TOP_SPEF=$(BUILD)/signoff/ttr_top-eco-$(ECO)/parasitics/%.spef \
@@ -157,7 +157,7 @@ tile-eco-xtalk:
 
 top-eco-xtalk:
 	$(call require_eco)
-	$(MAKE) --no-print-directory xtalk XTALK_DIR=$(ECO_DIR)/xtalk \
+	$(MAKE) --no-print-directory xtalk XTALK_DIR=$(ECO_DIR)/xtalk XTALK_BASE=$(BUILD)/xtalk/reports \
 	  XTALK_TOP_DB=$(ECO_TOP_DIR)/10_final.odb XTALK_TOP_NETLIST=$(ECO_TOP_DIR)/10_final.v \
 	  XTALK_TOP_SPEF=$(BUILD)/signoff/ttr_top-eco-$(ECO)/parasitics/%.spef \
 	  HIER_TOP_NETLIST=$(ECO_TOP_DIR)/10_final.v

@@ -9,7 +9,8 @@ HIER_CORNERS = SS FF
 # a level that has not been built fails here for a missing file. A % in the
 # SPEF stands for the corner (ss, ff; SS, FF with HIER_SPEF_CORNER_CASE=upper),
 # in the SDC for the mode. HIER_PARASITICS=bound reads the SPEFs under the
-# crosstalk bound (flow/xtalk.mk).
+# crosstalk bound, and HIER_PARASITICS=windowed those that the crosstalk check
+# windowed in HIER_WINDOWED_DIR (flow/xtalk.mk).
 HIER_TOP_NETLIST ?= $(TOP_DIR)/10_final.v
 HIER_TOP_SPEF ?= $(TOP_DIR)/10_final.spef
 HIER_TILE_NETLIST ?= $(TILE_DIR)/views/ttr_tile.v
@@ -17,6 +18,7 @@ HIER_TILE_SPEF ?= $(TILE_DIR)/views/ttr_tile_%.spef
 HIER_SDC ?= constraints/ttr_top_%.sdc
 HIER_SPEF_CORNER_CASE ?= lower
 HIER_PARASITICS ?= nominal
+HIER_WINDOWED_DIR ?=
 
 # Slack that the whole design must keep in flat timing (ps)
 HIER_SETUP_TARGET ?= 30
@@ -45,7 +47,7 @@ define hier_sessions
 	    HIER_SETUP_TARGET=$(HIER_SETUP_TARGET) HIER_HOLD_TARGET=$(HIER_HOLD_TARGET) \
 	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TOP_SPEF=$(subst %,$$spef_corner,$(HIER_TOP_SPEF)) \
 	    HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) HIER_TILE_SPEF=$(subst %,$$spef_corner,$(HIER_TILE_SPEF)) \
-	    HIER_PARASITICS=$(HIER_PARASITICS) \
+	    HIER_PARASITICS=$(HIER_PARASITICS) HIER_WINDOWED_DIR=$(HIER_WINDOWED_DIR) \
 	    HIER_SDC=$(subst %,$${mode},$(HIER_SDC)) \
 	    $(call time_flat,$(1),$$log) || status=1; \
 	  done; \

@@ -1,6 +1,7 @@
-# Crosstalk: timing under the coupling bound at each level and flat, skew
-# through the hierarchy under the bound, and the glitch screen and coupling
-# census of each level, all on sign-off's own extraction of the final layouts
+# Crosstalk: timing under switching windows and under the window-less bound at
+# each level and flat, skew through the hierarchy under both, and the glitch
+# screen and coupling census of each level, all on sign-off's own extraction
+# of the final layouts
 # (doc/plan.rst, "Crosstalk")
 
 XTALK_DIR ?= $(BUILD)/xtalk
@@ -17,6 +18,10 @@ XTALK_TILE_DB ?= $(TILE_DIR)/10_final.odb
 XTALK_TOP_NETLIST ?= $(TOP_DIR)/10_final.v
 XTALK_TILE_NETLIST ?= $(TILE_DIR)/10_final.v
 
+# An ECO's reports are judged on its base's glitch bars (XTALK_BASE, the base's
+# reports folder): a judged net over the bar that the base has under it fails.
+XTALK_BASE ?=
+
 # Glitch bar as a share of VDD, and the driver that the constraints put on
 # each input port
 XTALK_BAR ?= 0.25
@@ -27,7 +32,9 @@ XTALK_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Every part runs even after one has failed, and scripts/xtalk_summary.py then
 # judges all their reports: a target item that signoff/pending lists (key
-# xtalk:LEVEL:ITEM) is open, anything else that failed fails the check.
+# xtalk:LEVEL:ITEM) is open, anything else that failed fails the check. The
+# targets are judged under switching windows, and the bound without windows
+# is reported beside them.
 xtalk:
 	-@$(MAKE) --no-print-directory xtalk-timing
 	-@$(MAKE) --no-print-directory xtalk-skew
@@ -36,13 +43,14 @@ xtalk:
 	@status=0; \
 	$(MAKE) --no-print-directory xtalk-selftest > $(XTALK_DIR)/reports/selftest.txt 2>&1 || status=1; \
 	grep "xtalk-selftest" $(XTALK_DIR)/reports/selftest.txt; \
-	$(PYTHON_EXE) scripts/xtalk_summary.py $(XTALK_DIR)/reports signoff/pending $(XTALK_DIR)/reports/summary.txt || status=1; \
+	$(PYTHON_EXE) scripts/xtalk_summary.py $(XTALK_DIR)/reports signoff/pending $(XTALK_DIR)/reports/summary.txt \
+	  $(if $(XTALK_BASE),--base $(XTALK_BASE)) || status=1; \
 	exit $$status
 
 # $(call xtalk_sessions,LEVEL)
 # Setup at SS and hold at FF under the bound, both modes, one session each
 define xtalk_sessions
-	@mkdir -p $(XTALK_DIR)/reports $(XTALK_DIR)/logs
+	@mkdir -p $(XTALK_DIR)/reports $(XTALK_DIR)/logs $(XTALK_DIR)/windowed
 	@status=0; \
 	for mode in $(XTALK_MODES); do \
 	  for corner in $(XTALK_CORNERS); do \
@@ -52,6 +60,7 @@ define xtalk_sessions
 	    rm -f $$report; \
 	    echo "crosstalk timing $(1): $$mode $$corner, log $$log"; \
 	    XT_LEVEL=$(1) HIER_MODE=$$mode HIER_CORNER=$$corner HIER_REPORT=$$report \
+	    XT_WINDOWED_DIR=$(XTALK_DIR)/windowed XT_PYTHON=$(PYTHON_EXE) \
 	    XT_TOP_SPEF=$(subst %,$$corner,$(XTALK_TOP_SPEF)) XT_TILE_SPEF=$(subst %,$$corner,$(XTALK_TILE_SPEF)) \
 	    XT_TOP_NETLIST=$(XTALK_TOP_NETLIST) XT_TILE_NETLIST=$(XTALK_TILE_NETLIST) \
 	    HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) \
@@ -80,13 +89,20 @@ xtalk-timing-top:
 xtalk-timing-flat:
 	$(call xtalk_sessions,flat)
 
-# Skew through the hierarchy under the bound: the hierarchy's skew sessions on
-# sign-off's extraction, read as the bound reads it
+# Skew through the hierarchy: the hierarchy's skew sessions on sign-off's
+# extraction, read under windows (the flat timing sessions' SPEFs) and, for
+# the record, under the bound. The summary judges the windowed sessions.
 xtalk-skew:
-	@$(MAKE) --no-print-directory hier-skew HIER_DIR=$(XTALK_DIR)/skew HIER_PARASITICS=bound \
+	-@$(MAKE) --no-print-directory hier-skew HIER_DIR=$(XTALK_DIR)/skew_bound HIER_PARASITICS=bound \
 	  HIER_TOP_SPEF=$(XTALK_TOP_SPEF) HIER_TILE_SPEF=$(XTALK_TILE_SPEF) HIER_SPEF_CORNER_CASE=upper
-	@mkdir -p $(XTALK_DIR)/reports
-	cp $(XTALK_DIR)/skew/reports/hier_skew.txt $(XTALK_DIR)/reports/skew.txt
+	@status=0; \
+	$(MAKE) --no-print-directory hier-skew HIER_DIR=$(XTALK_DIR)/skew HIER_PARASITICS=windowed \
+	  HIER_WINDOWED_DIR=$(XTALK_DIR)/windowed \
+	  HIER_TOP_SPEF=$(XTALK_TOP_SPEF) HIER_TILE_SPEF=$(XTALK_TILE_SPEF) HIER_SPEF_CORNER_CASE=upper || status=1; \
+	mkdir -p $(XTALK_DIR)/reports; \
+	cp $(XTALK_DIR)/skew/reports/hier_skew.txt $(XTALK_DIR)/reports/skew.txt || status=1; \
+	cp $(XTALK_DIR)/skew_bound/reports/hier_skew.txt $(XTALK_DIR)/reports/skew_bound.txt || status=1; \
+	exit $$status
 
 # $(call xtalk_table,LEVEL,CORNER,DB,SPEF,SDC)
 define xtalk_table
@@ -101,6 +117,7 @@ define xtalk_screen
 	  --table-ss $(XTALK_DIR)/tables/$(1)_SS.tsv --table-ff $(XTALK_DIR)/tables/$(1)_FF.tsv \
 	  --libs-ss $(LIBS_SS) $(XTALK_SRAM_LIB) $(if $(filter top,$(1)),$(TILE_LIB_SS)) \
 	  --libs-ff $(LIBS_FF) $(XTALK_SRAM_LIB) $(if $(filter top,$(1)),$(TILE_LIB_FF)) \
+	  --windows $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(mode):$(corner):$(XTALK_DIR)/windowed/windows_$(1)_$(mode)_$(corner).tsv)) \
 	  --port-driver $(XTALK_PORT_DRIVER) --bar $(XTALK_BAR) $(3) --report $(XTALK_DIR)/reports/screen_$(1).txt
 endef
 
@@ -113,13 +130,19 @@ xtalk-screen:
 	  $(call xtalk_table,top,$$corner,$(XTALK_TOP_DB),$(XTALK_TOP_SPEF),constraints/ttr_top_func.sdc) || status=1; \
 	done; \
 	$(call xtalk_screen,tile,$(XTALK_TILE_SPEF),--write-kinds $(XTALK_DIR)/tables/tile_kinds.txt) || status=1; \
-	$(call xtalk_screen,top,$(XTALK_TOP_SPEF),--tile-kinds $(XTALK_DIR)/tables/tile_kinds.txt) || status=1; \
+	$(call xtalk_screen,top,$(XTALK_TOP_SPEF),--tile-kinds $(XTALK_DIR)/tables/tile_kinds.txt \
+	  --write-candidates $(XTALK_DIR)/tables/top_candidates.tsv) || status=1; \
 	exit $$status
 
 # The screen seen to fail on a bad input: a copy of the tile's SPEF in which
 # the clock root net's coupling capacitances are raised fiftyfold, a copy with
-# every coupling capacitance grounded, and a missing file. Each run must fail,
-# and on the item that the bad input breaks.
+# every coupling capacitance grounded, a missing file, and the top's windows
+# with one neighbour's window moved onto the edge of a held net (the screen's
+# candidates, scripts/xtalk_bad_windows.py). Each run must fail, and on the
+# item that the bad input breaks. No single neighbour puts a held net of
+# release 1.4 over the bar of 25%, so the moved case runs at a bar halfway
+# between the net's windowed glitch and its glitch with the move, and a
+# control run at that bar with the windows as they are must not fail it.
 XTALK_SELFTEST_NET ?= clknet_0_clk
 xtalk-selftest:
 	@mkdir -p $(XTALK_DIR)/selftest
@@ -132,6 +155,7 @@ xtalk-selftest:
 	  if $(PYTHON_EXE) scripts/xtalk_screen.py --level tile --spef $(XTALK_DIR)/selftest/$$bad.spef \
 	      --table-ss $(XTALK_DIR)/tables/tile_SS.tsv --table-ff $(XTALK_DIR)/tables/tile_FF.tsv \
 	      --libs-ss $(LIBS_SS) $(XTALK_SRAM_LIB) --libs-ff $(LIBS_FF) $(XTALK_SRAM_LIB) \
+	      --windows $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(mode):$(corner):$(XTALK_DIR)/windowed/windows_tile_$(mode)_$(corner).tsv)) \
 	      --port-driver $(XTALK_PORT_DRIVER) --bar $(XTALK_BAR) --report $(XTALK_DIR)/selftest/screen_$$bad.txt \
 	      > $(XTALK_DIR)/selftest/screen_$$bad.log 2>&1; then \
 	    echo "FAIL xtalk-selftest: the screen passed the $$bad SPEF"; status=1; \
@@ -141,4 +165,28 @@ xtalk-selftest:
 	    echo "FAIL xtalk-selftest: the $$bad SPEF failed, but not on $$item"; status=1; \
 	  fi; \
 	done; \
+	if ! moved=$$(XTALK_BAR=$(XTALK_BAR) $(PYTHON_EXE) scripts/xtalk_bad_windows.py $(XTALK_DIR)/tables/top_candidates.tsv \
+	    $(XTALK_DIR)/windowed top $(XTALK_DIR)/selftest/windows); then \
+	  echo "FAIL xtalk-selftest: no bad windows written: $$moved"; status=1; \
+	else \
+	  IFS=$$'\t' read -r kind victim neighbour bar where <<< "$$moved"; \
+	  for case in moved:selftest/windows control:windowed; do \
+	    $(PYTHON_EXE) scripts/xtalk_screen.py --level top --spef $(subst %,SS,$(XTALK_TOP_SPEF)) \
+	      --table-ss $(XTALK_DIR)/tables/top_SS.tsv --table-ff $(XTALK_DIR)/tables/top_FF.tsv \
+	      --libs-ss $(LIBS_SS) $(XTALK_SRAM_LIB) $(TILE_LIB_SS) --libs-ff $(LIBS_FF) $(XTALK_SRAM_LIB) $(TILE_LIB_FF) \
+	      --tile-kinds $(XTALK_DIR)/tables/tile_kinds.txt \
+	      --windows $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(mode):$(corner):$(XTALK_DIR)/$${case#*:}/windows_top_$(mode)_$(corner).tsv)) \
+	      --port-driver $(XTALK_PORT_DRIVER) --bar $$bar --report $(XTALK_DIR)/selftest/screen_$${case%%:*}.txt \
+	      > $(XTALK_DIR)/selftest/screen_$${case%%:*}.log 2>&1 || true; \
+	  done; \
+	  if grep -q "^OVER top $$kind: $$victim " $(XTALK_DIR)/selftest/screen_moved.txt \
+	      && grep -q "^FAIL top glitch $$kind:" $(XTALK_DIR)/selftest/screen_moved.txt \
+	      && grep -q "^END " $(XTALK_DIR)/selftest/screen_control.txt \
+	      && ! grep -q "^OVER top $$kind: $$victim " $(XTALK_DIR)/selftest/screen_control.txt; then \
+	    echo "PASS xtalk-selftest: at a bar of $$bar the screen failed $$victim ($$kind) with $$neighbour moved onto its edge ($$where), and not without:"; \
+	    grep -h "^OVER top $$kind: $$victim \|^FAIL top glitch $$kind:" $(XTALK_DIR)/selftest/screen_moved.txt | sed 's/^/  /'; \
+	  else \
+	    echo "FAIL xtalk-selftest: with $$neighbour moved onto the edge of $$victim ($$kind, $$where), the screen at a bar of $$bar did not fail on it alone"; status=1; \
+	  fi; \
+	fi; \
 	exit $$status

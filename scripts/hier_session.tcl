@@ -107,10 +107,23 @@ if {[catch {
 # Under the crosstalk bound (HIER_PARASITICS=bound, scripts/xtalk_timing.tcl
 # says why), the same SPEFs are read again with every coupling capacitance
 # taken twice for late arrivals and not at all for early ones.
+# Under windows (HIER_PARASITICS=windowed), the SPEFs that the crosstalk
+# check's flat session of the same mode and corner windowed are read so.
 set parasitics [expr {[info exists ::env(HIER_PARASITICS)] ? $::env(HIER_PARASITICS) : "nominal"}]
-if {$parasitics ni {nominal bound}} { give_up inputs "HIER_PARASITICS is $parasitics, not nominal or bound" }
-if {$parasitics eq "bound" && [catch {
-    foreach {path spef} [concat [list {} $top_spef] [concat {*}[lmap tile $tiles { list $tile $tile_spef }]]] {
+if {$parasitics ni {nominal bound windowed}} { give_up inputs "HIER_PARASITICS is $parasitics, not nominal, bound or windowed" }
+set bound_top_spef $top_spef
+set bound_tile_spef $tile_spef
+if {$parasitics eq "windowed"} {
+    set bound_top_spef $::env(HIER_WINDOWED_DIR)/flat_${mode}_${corner}_top.spef
+    set bound_tile_spef $::env(HIER_WINDOWED_DIR)/flat_${mode}_${corner}_tile.spef
+    foreach file [list $bound_top_spef $bound_tile_spef] {
+        if {![file readable $file]} { give_up inputs "missing windowed SPEF $file" }
+    }
+    note "windowed top $bound_top_spef"
+    note "windowed tiles $bound_tile_spef"
+}
+if {$parasitics ne "nominal" && [catch {
+    foreach {path spef} [concat [list {} $bound_top_spef] [concat {*}[lmap tile $tiles { list $tile $bound_tile_spef }]]] {
         set where [expr {$path eq "" ? {} : [list -path $path]}]
         read_spef {*}$where -max -coupling_reduction_factor 2.0 $spef
         read_spef {*}$where -min -coupling_reduction_factor 0.0 $spef

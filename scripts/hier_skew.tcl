@@ -111,7 +111,8 @@ foreach {item value} $figures {
     figure $item $value
 }
 figure "between group means" [format "%.1f ps" $between]
-if {$parasitics eq "bound"} {
+if {$parasitics in {bound windowed}} {
+    set skew_item [expr {$parasitics eq "bound" ? "skew under the bound" : "skew under windows"}]
     # Under the crosstalk bound each sink may see its late or its early
     # arrival in any cycle, but two sinks see the same arrival up to the last
     # pin that their clock paths share. The skew of a pair is the late arrival
@@ -150,7 +151,7 @@ if {$parasitics eq "bound"} {
             foreach load [get_pins -quiet -of_objects $here -filter "direction == input"] {
                 if {[get_property [get_cells -of_objects $load] is_hierarchical]} {
                     set inner [get_nets -quiet [get_full_name $load]]
-                    if {$inner eq ""} { give_up "skew under the bound" "no net inside [get_full_name $load]" }
+                    if {$inner eq ""} { give_up $::skew_item "no net inside [get_full_name $load]" }
                     lappend nets $inner
                 } else {
                     lappend loads $load
@@ -199,10 +200,10 @@ if {$parasitics eq "bound"} {
     }
     walk [get_ports clk]
     set missed [expr {[dict size $sink_pins] - [dict size $reached]}]
-    if {$missed} { give_up "skew under the bound" "$missed of [dict size $sink_pins] sinks not reached from the clock port" }
+    if {$missed} { give_up $skew_item "$missed of [dict size $sink_pins] sinks not reached from the clock port" }
     lassign $worst_pair bound_skew late_sink early_sink branch
     figure "skew at midpoints" [format "%.1f ps" $overall]
-    verdict [expr {$bound_skew <= $skew_limit}] "skew under the bound" \
+    verdict [expr {$bound_skew <= $skew_limit}] $skew_item \
         [format "%.1f ps, late at %s against early at %s, paths part at %s; %d sinks, limit %.0f ps" \
              $bound_skew $late_sink $early_sink $branch [dict size $sink_pins] $skew_limit]
 } else {

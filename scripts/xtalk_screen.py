@@ -23,17 +23,28 @@ neighbour acts; C_tot the net's extracted wire capacitance (pin capacitance
 left out, which can only raise the estimate); t_a the neighbour's fastest edge
 at its driver (the early, coupling-free 10-90% transition, over 0.8). Each
 term lies below both the Devgan metric (R_a C_a / t_a) and the charge-sharing
-ratio (C_a / C_tot). The sum takes every neighbour to switch the same way at
-the same instant, and the worse of SS and FF is the net's glitch.
+ratio (C_a / C_tot). Without windows the sum takes every neighbour to switch
+the same way at the same instant, and the worse of SS and FF is the net's
+glitch; that figure stays in the report as the upper bound.
+
+Under switching windows (scripts/xtalk_windows.tcl, one file a mode and
+corner) a net is held only outside its own windows, and at each instant only
+the neighbours whose windows hold that instant are summed. The worst instant
+of the worst mode and corner is the net's glitch, and the verdicts are taken
+on it. A net without an arrival is held at any time and, as a neighbour,
+switches at any time; a net held by case analysis or a tie never switches.
 """
 
 import argparse
+import bisect
 import collections
 import gzip
 import heapq
 import math
 import re
 import sys
+
+from switching_windows import Windows, WindowError
 
 PIN_KINDS = ["clock", "clock_gate_enable", "reset", "scan_enable", "sram_control", "register_data", "logic", "unread"]
 KIND_LABELS = {
@@ -47,6 +58,9 @@ KIND_LABELS = {
     "unread": "unread input",
 }
 JUDGED_KINDS = PIN_KINDS[:5]
+# Under this share of VDD without windows, a net's windowed glitch is taken to
+# be its window-less one, an upper bound
+WINDOWED_FLOOR = 0.05
 RAMP_PER_SLEW = 1.0 / 0.8  # 10-90% transition to full edge
 LN2 = math.log(2.0)
 
@@ -439,6 +453,99 @@ def wire_resistance(net, names, r_scale):
     return {node: value * r_scale for node, value in distance.items()}
 
 
+def windowed_peak(name, terms, window, missing):
+    """Worst instant of a held net: the largest sum of the neighbours' terms
+    whose windows hold an instant at which the net itself is quiet."""
+    try:
+        quiet = window.quiet(name)
+    except KeyError:
+        missing.add(name)
+        quiet = [(0.0, window.period)]
+    if not quiet:
+        return 0.0, None, []
+    # Closed intervals: at one instant starts count before the reading, ends after it
+    events = []
+    for index, (term, other, _, _) in enumerate(terms):
+        try:
+            intervals = window.switching(other)
+        except KeyError:
+            missing.add(other)
+            intervals = [(0.0, window.period)]
+        for start, end in intervals:
+            events.append((start, 0, index))
+            events.append((end, 2, index))
+    starts = [start for start, _ in quiet]
+    for start, end in quiet:
+        events.append((start, 1, -1))
+        events.append((end, 1, -1))
+    for time, kind, _ in list(events):
+        if kind == 0:
+            events.append((time, 1, -1))
+    events.sort()
+    active = set()
+    total = 0.0
+    best = (0.0, None)
+    for time, kind, index in events:
+        if kind == 0:
+            active.add(index)
+            total += terms[index][0]
+        elif kind == 2:
+            active.discard(index)
+            total -= terms[index][0]
+        else:
+            slot = bisect.bisect_right(starts, time) - 1
+            if slot >= 0 and quiet[slot][0] <= time <= quiet[slot][1] and total > best[0] + 1e-12:
+                best = (total, time, sorted(active))
+    if best[1] is None:
+        return 0.0, None, []
+    peak, instant, members = best
+    active_terms = sorted((terms[index] for index in members), reverse=True)
+    return sum(term for term, _, _, _ in active_terms), instant, active_terms[:3]
+
+
+def instant_sum(terms, window, time):
+    """Sum of the terms whose neighbours may switch at an instant, and their indices."""
+    total = 0.0
+    members = set()
+    for index, (term, other, _, _) in enumerate(terms):
+        for start, end in window.intervals.get(other, [(0.0, window.period)]):
+            if start <= time <= end:
+                total += term
+                members.add(index)
+                break
+    return total, members
+
+
+def write_candidates(path, nets, kinds, windowed, all_terms, windows, bar):
+    """Judged nets with windows, at the end of one of their own windows (the
+    edge after which they are held), with the neighbour that switches
+    elsewhere and whose term raises the net's windowed glitch most there."""
+    rows = []
+    for name, entry in windowed.items():
+        if kinds.get(name) not in JUDGED_KINDS or entry["glitch"] > bar:
+            continue
+        for (mode, corner), window in windows.items():
+            if window.status.get(name) != "window":
+                continue
+            terms = all_terms.get((name, corner), [])
+            for start, _ in window.quiet(name):
+                if start == 0.0:
+                    continue
+                total, members = instant_sum(terms, window, start)
+                for index, (term, other, _, _) in enumerate(terms):
+                    if index in members or window.status.get(other) == "constant":
+                        continue
+                    if total + term > entry["glitch"]:
+                        rows.append((total + term - entry["glitch"], name, KIND_LABELS[kinds[name]], mode, corner,
+                                     start, other, entry["glitch"], total + term))
+    rows.sort(reverse=True)
+    with open(path, "w") as handle:
+        handle.write("# victim, kind, mode, corner, edge (ps), neighbour, windowed glitch, glitch with the neighbour moved;"
+                     " written by scripts/xtalk_screen.py\n")
+        for _, name, kind, mode, corner, start, other, before, after in rows[:50]:
+            handle.write("%s\t%s\t%s\t%s\t%.2f\t%s\t%.4f\t%.4f\n" % (name, kind, mode, corner, start, other, before, after))
+
+
 # Net tables of xtalk_nets.tcl
 
 def read_table(path):
@@ -516,6 +623,9 @@ def main():
     parser.add_argument("--port-driver", default="BUFx2_ASAP7_75t_R:Y")
     parser.add_argument("--tile-kinds", help="port kinds from the tile's screen (top only)")
     parser.add_argument("--write-kinds", help="write the port nets' kinds here (tile)")
+    parser.add_argument("--windows", nargs="+", default=[], metavar="MODE:CORNER:FILE",
+                        help="switching windows of the level, one file a mode and corner")
+    parser.add_argument("--write-candidates", help="for the selftest: held nets under the bar that one neighbour moved onto their edge would put over it")
     parser.add_argument("--bar", type=float, default=0.25, help="glitch bar as a share of VDD")
     parser.add_argument("--report", required=True)
     parser.add_argument("--list", type=int, default=15)
@@ -552,6 +662,17 @@ def main():
         masters.add(port_cell)
         masters |= {tie_stand_in(master)[0] for master in masters if master.startswith("TIE")}
         liberty = {corner: Liberty(paths, masters) for corner, paths in (("SS", args.libs_ss), ("FF", args.libs_ff))}
+        windows = {}
+        for item in args.windows:
+            mode, corner, path = item.split(":", 2)
+            if corner not in ("SS", "FF"):
+                raise InputError("windows %s: corner %s" % (item, corner))
+            try:
+                windows[(mode, corner)] = Windows(path)
+            except WindowError as error:
+                raise InputError(str(error))
+        if {corner for _, corner in windows} != {"SS", "FF"}:
+            raise InputError("windows for both SS and FF are needed, given %s" % ", ".join(args.windows or ["none"]))
     except InputError as error:
         note("FAIL %s inputs: %s" % (args.level, error))
         write(args.report, lines, False)
@@ -676,7 +797,10 @@ def main():
         fastest[corner] = min(edges)
     quiet = collections.Counter()
     missing_r = set()
+    missing_windows = set()
     results = {}
+    windowed = {}
+    all_terms = {}
     for name, net in nets.items():
         if net.driver is None:
             continue
@@ -723,10 +847,39 @@ def main():
                       "terms": terms[:3], "driver": driver_label}
             if worst is None or total > worst["glitch"]:
                 worst = result
+            all_terms[(name, corner)] = terms
+            for (mode, window_corner), window in sorted(windows.items()):
+                if window_corner != corner:
+                    continue
+                if total < WINDOWED_FLOOR:
+                    peak, instant, active = total, None, terms[:3]
+                else:
+                    peak, instant, active = windowed_peak(name, terms, window, missing_windows)
+                entry = {"mode": mode, "corner": corner, "glitch": peak, "instant": instant,
+                         "terms": active, "bound": total}
+                if name not in windowed or peak > windowed[name]["glitch"]:
+                    windowed[name] = entry
         if worst:
             results[name] = worst
     verdict(not missing_r, "driver resistance", "%d driver pins without a Liberty delay table%s" % (
         len(missing_r), (", first " + ", ".join(sorted(missing_r)[:4])) if missing_r else ""))
+    for (mode, corner), window in sorted(windows.items()):
+        counts = collections.Counter(window.status.get(name, "missing") for name in nets)
+        note("windows %s %s (%s): %d nets with windows, %d constant, %d without an arrival" % (
+            mode, corner, window.path, counts["window"], counts["constant"], counts["none"]))
+        held = collections.Counter(kinds[name] for name in nets if window.status.get(name) == "constant")
+        note("  held by case analysis or a tie, by kind: %s" % (
+            ", ".join("%s %d" % (KIND_LABELS[kind], held[kind]) for kind in PIN_KINDS if held[kind]) or "none"))
+        loose = sorted(name for name in nets if window.status.get(name) == "none")
+        if loose:
+            note("  without an arrival, taken to switch at any time: %s" % ", ".join(loose[:10]))
+        absent = sorted(name for name in nets if name not in window.status)
+        detail = "%d extracted nets of %d without a row in %s" % (len(absent), len(nets), window.path)
+        if absent:
+            detail += ", first " + ", ".join(absent[:3])
+        verdict(not absent, "windows %s %s" % (mode, corner), detail)
+    verdict(not missing_windows, "windows of neighbours", "%d nets without windows met as victim or neighbour%s" % (
+        len(missing_windows), (", first " + ", ".join(sorted(missing_windows)[:3])) if missing_windows else ""))
 
     # Census
     def total_length(name):
@@ -845,63 +998,91 @@ def main():
             note(net_row(name))
 
     # Screen
-    note()
-    note("Glitch screen: peak estimate as a share of VDD, the worse of SS and FF; bar %.0f%%" % (100 * args.bar))
-    note("%-24s %7s %9s %9s %9s  %s" % ("kind of load pin", "nets", "worst %", "over bar", "over half", "worst net"))
     by_kind = collections.defaultdict(list)
+    bound_kind = collections.defaultdict(list)
     for name, result in results.items():
-        by_kind[kinds[name]].append((result["glitch"], name))
+        bound_kind[kinds[name]].append((result["glitch"], name))
+        by_kind[kinds[name]].append((windowed[name]["glitch"] if name in windowed else result["glitch"], name))
+    note()
+    note("Glitch screen: peak estimate as a share of VDD, bar %.0f%%; under windows the worst instant of" % (100 * args.bar))
+    note("the worst mode and corner, without windows (the bound) the worse of SS and FF")
+    note("%-24s %7s %9s %9s %9s %9s %9s  %s" % ("kind of load pin", "nets", "worst %", "over bar", "over half",
+                                               "bound %", "bound over", "worst net"))
     for kind in PIN_KINDS:
         members = sorted(by_kind.get(kind, []), reverse=True)
+        bound_members = sorted(bound_kind.get(kind, []), reverse=True)
         over = sum(1 for glitch, _ in members if glitch > args.bar)
         half = sum(1 for glitch, _ in members if glitch > args.bar / 2)
-        note("%-24s %7d %9.1f %9d %9d  %s" % (KIND_LABELS[kind], len(members), 100 * members[0][0] if members else 0.0,
-                                             over, half, members[0][1] if members else "-"))
+        bound_over = sum(1 for glitch, _ in bound_members if glitch > args.bar)
+        note("%-24s %7d %9.1f %9d %9d %9.1f %9d  %s" % (
+            KIND_LABELS[kind], len(members), 100 * members[0][0] if members else 0.0, over, half,
+            100 * bound_members[0][0] if bound_members else 0.0, bound_over, members[0][1] if members else "-"))
     note("aggressors taken as quiet (tie cells and undriven nets): SS %d, FF %d couplings" % (quiet["SS"], quiet["FF"]))
+    note("nets under %.0f%% without windows take that figure under windows too" % (100 * WINDOWED_FLOOR))
 
     def glitch_row(name):
         result = results[name]
-        top = result["terms"][0] if result["terms"] else (0.0, "-", 0.0, 0.0)
-        row = tables["SS" if kinds[name] != "register_data" else "SS"].get(name, {})
-        return "%-44s %-17s %6.1f%% %s %6.2f %6.2f %7.2f  %-40s %6.2f %6.1f" % (
-            name[:44], KIND_LABELS[kinds[name]], 100 * result["glitch"], result["corner"], result["hold"], result["rwire"],
-            result["ctot"], top[1][:40], top[2], top[3])
+        entry = windowed.get(name, {"glitch": result["glitch"], "mode": "-", "corner": result["corner"],
+                                    "instant": None, "terms": result["terms"]})
+        top = entry["terms"][0] if entry["terms"] else (0.0, "-", 0.0, 0.0)
+        instant = "-" if entry["instant"] is None else "%.0f" % entry["instant"]
+        return "%-44s %-17s %6.1f%% %6.1f%% %-5s %s %6s %6.2f %6.2f %7.2f  %-40s %6.2f %6.1f" % (
+            name[:44], KIND_LABELS[kinds[name]], 100 * entry["glitch"], 100 * result["glitch"], entry["mode"],
+            entry["corner"], instant, result["hold"], result["rwire"], result["ctot"], top[1][:40], top[2], top[3])
 
-    glitch_header = "%-44s %-17s %7s %s %6s %6s %7s  %-40s %6s %6s" % (
-        "net", "kind", "glitch", "at", "Rdrv", "Rwire", "Ctot fF", "largest aggressor", "Cc fF", "edge ps")
+    glitch_header = "%-44s %-17s %7s %7s %-5s %s %6s %6s %6s %7s  %-40s %6s %6s" % (
+        "net", "kind", "glitch", "bound", "mode", "at", "ps", "Rdrv", "Rwire", "Ctot fF", "largest aggressor then", "Cc fF", "edge ps")
     for kind in PIN_KINDS:
         members = sorted(by_kind.get(kind, []), reverse=True)[:args.list if kind in JUDGED_KINDS else 5]
         if not members:
             continue
         note()
-        note("Worst glitches, %s (R in kohm)" % KIND_LABELS[kind])
+        note("Worst glitches under windows, %s (R in kohm)" % KIND_LABELS[kind])
         note(glitch_header)
         for _, name in members:
             note(glitch_row(name))
+        bound_members = sorted(bound_kind.get(kind, []), reverse=True)[:args.list if kind in JUDGED_KINDS else 5]
+        if kind in JUDGED_KINDS and [name for _, name in bound_members] != [name for _, name in members]:
+            note()
+            note("Worst glitches without windows, %s" % KIND_LABELS[kind])
+            note(glitch_header)
+            for _, name in bound_members:
+                note(glitch_row(name))
 
     # Register data and logic over the bar, with their timing under the bound
-    flagged = sorted(((results[name]["glitch"], name) for name in results
-                      if kinds[name] in ("register_data", "logic") and results[name]["glitch"] > args.bar), reverse=True)
+    glitch_of = {name: glitch for members in by_kind.values() for glitch, name in members}
+    flagged = sorted(((glitch_of[name], name) for name in results
+                      if kinds[name] in ("register_data", "logic") and glitch_of[name] > args.bar), reverse=True)
     note()
-    note("Register data and logic nets over the bar: %d" % len(flagged))
+    note("Register data and logic nets over the bar under windows: %d" % len(flagged))
     if flagged:
-        note("%-44s %-17s %7s %12s %12s" % ("net", "kind", "glitch", "setup SS ps", "hold FF ps"))
+        note("%-44s %-17s %7s %7s %12s %12s" % ("net", "kind", "glitch", "bound", "setup SS ps", "hold FF ps"))
         for glitch, name in flagged:
             setup = tables["SS"].get(name, {}).get("slack")
             hold = tables["FF"].get(name, {}).get("slack")
-            note("%-44s %-17s %6.1f%% %12s %12s" % (name[:44], KIND_LABELS[kinds[name]], 100 * glitch,
-                                                    "-" if setup is None else "%.1f" % setup,
-                                                    "-" if hold is None else "%.1f" % hold))
+            note("%-44s %-17s %6.1f%% %6.1f%% %12s %12s" % (name[:44], KIND_LABELS[kinds[name]], 100 * glitch,
+                                                           100 * results[name]["glitch"],
+                                                           "-" if setup is None else "%.1f" % setup,
+                                                           "-" if hold is None else "%.1f" % hold))
     note()
     for kind in JUDGED_KINDS:
-        members = by_kind.get(kind, [])
-        over = sorted(((glitch, name) for glitch, name in members if glitch > args.bar), reverse=True)
-        worst = max(members) if members else (0.0, "-")
-        detail = "%d nets, worst %.1f%% of VDD (%s), %d over the bar of %.0f%%" % (
-            len(members), 100 * worst[0], worst[1], len(over), 100 * args.bar)
-        if over:
-            detail += ": " + ", ".join(name for _, name in over[:5])
-        verdict(not over, "glitch %s" % KIND_LABELS[kind], detail)
+        for label, source in (("BOUND", bound_kind), ("", by_kind)):
+            members = source.get(kind, [])
+            over = sorted(((glitch, name) for glitch, name in members if glitch > args.bar), reverse=True)
+            worst = max(members) if members else (0.0, "-")
+            detail = "%d nets, worst %.1f%% of VDD (%s), %d over the bar of %.0f%%" % (
+                len(members), 100 * worst[0], worst[1], len(over), 100 * args.bar)
+            if over:
+                detail += ": " + ", ".join(name for _, name in over[:5])
+            if label:
+                note("BOUND %s glitch %s without windows: %s" % (args.level, KIND_LABELS[kind], detail))
+            else:
+                for glitch, name in over:
+                    note("OVER %s %s: %s %.1f%%" % (args.level, KIND_LABELS[kind], name, 100 * glitch))
+                verdict(not over, "glitch %s" % KIND_LABELS[kind], detail)
+
+    if args.write_candidates:
+        write_candidates(args.write_candidates, nets, kinds, windowed, all_terms, windows, args.bar)
 
     passed = all(verdicts)
     write(args.report, lines, passed)

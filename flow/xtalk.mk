@@ -17,6 +17,10 @@ XTALK_TOP_DB ?= $(TOP_DIR)/10_final.odb
 XTALK_TILE_DB ?= $(TILE_DIR)/10_final.odb
 XTALK_TOP_NETLIST ?= $(TOP_DIR)/10_final.v
 XTALK_TILE_NETLIST ?= $(TILE_DIR)/10_final.v
+XTALK_TOP_DEF ?= $(TOP_DIR)/10_final.def
+XTALK_TILE_DEF ?= $(TILE_DIR)/10_final.def
+XTALK_TILE_ABSTRACT ?= $(TILE_DIR)/views/ttr_tile.lef
+XTALK_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # An ECO's reports are judged on its base's glitch bars (XTALK_BASE, the base's
 # reports folder): a judged net over the bar that the base has under it fails.
@@ -28,7 +32,7 @@ XTALK_BAR ?= 0.25
 XTALK_PORT_DRIVER ?= BUFx2_ASAP7_75t_R:Y
 XTALK_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: xtalk xtalk-timing xtalk-skew xtalk-screen xtalk-selftest
+.PHONY: xtalk xtalk-timing xtalk-skew xtalk-screen xtalk-layers xtalk-selftest
 
 # Every part runs even after one has failed, and scripts/xtalk_summary.py then
 # judges all their reports: a target item that signoff/pending lists (key
@@ -41,6 +45,7 @@ xtalk:
 	-@$(MAKE) --no-print-directory xtalk-screen
 	@mkdir -p $(XTALK_DIR)/reports
 	@status=0; \
+	$(MAKE) --no-print-directory xtalk-layers || status=1; \
 	$(MAKE) --no-print-directory xtalk-selftest > $(XTALK_DIR)/reports/selftest.txt 2>&1 || status=1; \
 	grep "xtalk-selftest" $(XTALK_DIR)/reports/selftest.txt; \
 	$(PYTHON_EXE) scripts/xtalk_summary.py $(XTALK_DIR)/reports signoff/pending $(XTALK_DIR)/reports/summary.txt \
@@ -134,6 +139,49 @@ xtalk-screen:
 	  --write-candidates $(XTALK_DIR)/tables/top_candidates.tsv) || status=1; \
 	exit $$status
 
+# Clock coupling split into the part from neighbours on the wire's own layer,
+# estimated from the routed DEF and the extraction rules, and the rest, which
+# comes from the layers above and below
+# $(call xtalk_layers,LEVEL,DEF,SPEF,RULES,REPORT)
+define xtalk_layers
+	$(PYTHON_EXE) scripts/xtalk_layers.py --level $(1) --def $(2) --spef $(subst %,SS,$(3)) \
+	  --tech-lef $(TECH_LEF) --block-lef $(XTALK_TILE_ABSTRACT) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --rules $(4) --report $(5)
+endef
+
+xtalk-layers:
+	@mkdir -p $(XTALK_DIR)/reports
+	@status=0; \
+	$(call xtalk_layers,tile,$(XTALK_TILE_DEF),$(XTALK_TILE_SPEF),$(XTALK_RULES),$(XTALK_DIR)/reports/layers_tile.txt) || status=1; \
+	$(call xtalk_layers,top,$(XTALK_TOP_DEF),$(XTALK_TOP_SPEF),$(XTALK_RULES),$(XTALK_DIR)/reports/layers_top.txt) || status=1; \
+	exit $$status
+
+# The layer census seen to fail on a bad input: the tile's DEF with every
+# clock wire moved one track onto its neighbours, rules without M5 (metal 5,
+# where most of the tile's clock wire runs), and a missing DEF. Each run must
+# fail, and on the item that its input breaks.
+xtalk-selftest-layers:
+	@mkdir -p $(XTALK_DIR)/selftest
+	$(PYTHON_EXE) scripts/xtalk_bad_layers.py shift-clock $(XTALK_TILE_DEF) $(TECH_LEF) $(XTALK_DIR)/selftest/shifted.def
+	$(PYTHON_EXE) scripts/xtalk_bad_layers.py drop-metal $(XTALK_RULES) 5 $(XTALK_DIR)/selftest/no_m5.rules
+	@rm -f $(XTALK_DIR)/selftest/missing.def
+	@status=0; \
+	for case in "shifted.def:$(XTALK_RULES):clock wires" "$(XTALK_TILE_DEF):$(XTALK_DIR)/selftest/no_m5.rules:inputs" \
+	    "missing.def:$(XTALK_RULES):inputs"; do \
+	  def=$${case%%:*}; rest=$${case#*:}; rules=$${rest%%:*}; item=$${rest#*:}; \
+	  [[ $$def = /* ]] || def=$(XTALK_DIR)/selftest/$$def; \
+	  report=$(XTALK_DIR)/selftest/layers_$$(basename $$def .def)_$$(basename $$rules .rules).txt; \
+	  if $(call xtalk_layers,tile,$$def,$(XTALK_TILE_SPEF),$$rules,$$report) > $$report.log 2>&1; then \
+	    echo "FAIL xtalk-selftest: the layer census passed $$def with $$rules"; status=1; \
+	  elif grep -q "^FAIL tile $$item" $$report; then \
+	    echo "PASS xtalk-selftest: the layer census failed $$(basename $$def) with $$(basename $$rules):"; \
+	    grep -h "^FAIL tile $$item" $$report | sed 's/^/  /'; \
+	  else \
+	    echo "FAIL xtalk-selftest: the layer census failed $$def with $$rules, but not on $$item"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # The screen seen to fail on a bad input: a copy of the tile's SPEF in which
 # the clock root net's coupling capacitances are raised fiftyfold, a copy with
 # every coupling capacitance grounded, a missing file, and the top's windows
@@ -144,8 +192,10 @@ xtalk-screen:
 # between the net's windowed glitch and its glitch with the move, and a
 # control run at that bar with the windows as they are must not fail it.
 XTALK_SELFTEST_NET ?= clknet_0_clk
+.PHONY: xtalk-selftest-layers
 xtalk-selftest:
 	@mkdir -p $(XTALK_DIR)/selftest
+	@$(MAKE) --no-print-directory xtalk-selftest-layers
 	$(PYTHON_EXE) scripts/xtalk_bad_spef.py raise $(XTALK_SELFTEST_NET) 50 $(subst %,SS,$(XTALK_TILE_SPEF)) $(XTALK_DIR)/selftest/raised.spef
 	$(PYTHON_EXE) scripts/xtalk_bad_spef.py ground - 0 $(subst %,SS,$(XTALK_TILE_SPEF)) $(XTALK_DIR)/selftest/grounded.spef
 	@rm -f $(XTALK_DIR)/selftest/missing.spef

@@ -344,6 +344,19 @@ capacitance that is coupling, with their length and routed layers, the clock
 nets apart, and the nets with the most coupling and the highest share are
 named.
 
+The clock nets' coupling is also split by where it comes from
+(``make xtalk-layers``). For each clock wire, the nearest wire on each side on
+the same layer is taken, and its parallel run at each spacing is multiplied by
+the extraction rules' coupling per um at that spacing, in the context of the
+metal above and below. What the SPEF holds beyond that estimate is counted as
+coupling from the other layers. The SPEF writes each coupling capacitance
+under one of its two nets only, so the split counts it on both. The target
+fails on a missing or unparsed input, on a clock wire that overlaps another
+net's wire, and when more than 5% of the clock nets, or of a sample of signal
+nets, are estimated over 1.2 times their SPEF coupling plus 0.1 fF. Its
+selftest moves the tile's clock wires one track onto their neighbours, drops
+M5 from the rules, and removes the DEF, and each run must fail.
+
 What the hierarchical extraction leaves out:
 
 - The top's wires over a tile and the tile's own upper wires. The tile routes

@@ -728,6 +728,17 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `xtalk-1`_
+   * - xtalk-layers-1
+     - both
+     - 4dd885a
+     - ``make xtalk-layers`` on release 1.4: clock coupling 81.8% same-layer in the tile and 84.6% at the top, 92.5% on the top's ``clknet_0_*`` trunks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `xtalk-layers-1`_
    * - eco-tile-hold-3
      - ttr_tile
      - d91b689
@@ -803,3 +814,4 @@ Commits are those of the flow and RTL that the run used.
 .. _routed-repair-1: routed_repair_1.rst
 .. _eco-rehearsal-2: eco_rehearsal_2.rst
 .. _release-1.3: release_1_3.rst
+.. _xtalk-layers-1: xtalk_layers_1.rst

@@ -28,10 +28,11 @@ chosen by the metal covering the wire on the next layer down and up, weighted
 by the share of the run covered. The other-layer part is the net's SPEF
 coupling less the same-layer estimate, never below zero.
 
-The SPEF writes each coupling capacitance once, under one of its two nets.
-The census counts it on both. Read only under the clock net's own section,
-the clock coupling would be 57.1 of 130.4 fF in the tile and 181.9 of
-389.8 fF at the top.
+The SPEF writes each coupling capacitance under both of its nets, with the
+same order of nodes in both sections (every one of the tile's 211,445 and the
+top's 496,253 pairs appears exactly twice). The census takes each from the
+section in which its far node is the other net's and adds it to both nets;
+its totals equal the screen's, which reads each net's own section whole.
 
 Results
 -------

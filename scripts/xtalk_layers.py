@@ -384,8 +384,9 @@ def read_spef(path):
                 raise InputError("SPEF %s line %d not parsed (%s): %s" % (path, number, error, line.strip()[:100]))
     if units is None or not nets:
         raise InputError("SPEF %s without units or nets" % path)
-    # Each coupling capacitance is written once, under one of its two nets,
-    # so it is added to both.
+    # Each coupling capacitance is written under both of its nets with the same
+    # order of nodes, so it is taken where its far node is the other net's, and
+    # added to both.
     net_ids = {raw_id.lstrip("*"): name for name, raw_id in nets.items()}
     coupling = {name: collections.Counter() for name in nets}
     listed = collections.Counter()

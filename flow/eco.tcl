@@ -152,14 +152,26 @@ proc eco_insert_before {load spare} {
 }
 
 # Routing of the touched nets
-# Their wires go, the global route adds guides for them alone, and the
-# detailed route keeps every sound wire of the rest.
+# Their wires go and the global route adds guides for them alone. The other
+# routed nets are marked FIXED for the detailed route and get their own wire
+# type back after it. The router otherwise moves sound wires to give a
+# touched net the spacing of its non-default rule, which on release 1.4's top
+# rewired 145 nets around three. dont_touch on the nets does not stop it.
 proc eco_route {top_layer drc_report} {
     foreach net $::eco_nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $::eco_nets} continue
+        lappend held $net [$net getWireType]
+        $net setWireType FIXED
+    }
+    puts "eco: [expr {[llength $held] / 2}] routed nets held fixed for the route"
     detailed_route -output_drc $drc_report -top_routing_layer $top_layer
+    foreach {net type} $held { $net setWireType $type }
 }
 
 # Slack of the ends that a patch names, before the edit and after the route

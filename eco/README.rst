@@ -65,8 +65,18 @@ Procedure                                    Effect
 ============================================ ================================================
 
 Every net whose pins change is routed again: its wires are removed, the global
-route adds guides for it alone, and the detailed route keeps the sound wires
-of all other nets. The stage fails on any violation of the routing rules.
+route adds guides for it alone, and the detailed route runs with the wires of
+all other nets marked fixed, so that they stay exactly as the base has them.
+Without that the router moves neighbouring wires to give a touched net the
+spacing of its routing rule (on release 1.4's top it rewired 145 nets around
+three). A new net that a spare drives takes the routing rule of the net it
+was cut from. The stage fails on any violation of the routing rules.
+
+A spare on a judged net (a clock, clock-gate enable, reset, scan enable or
+SRAM control net, see the Olivine-TTR plan, section "Crosstalk") must leave no net that
+it drives over the glitch bar. A delay cell holds its output weakly, so it
+should drive only a short net into a stronger cell, never a judged pin over
+a long wire.
 A patch may not create, remove, move or resize a cell; sign-off's frozen check
 fails if it does.
 
@@ -74,11 +84,15 @@ Rehearsals
 ----------
 
 ``tile_hold`` and ``top_hold`` raise the worst hold end at FF of each level by
-a spare delay cell, with the function unchanged. Their runs on release 1.2's
+a spare delay cell, with the function unchanged. At the top a spare buffer
+of the same cluster follows the delay cell and drives the SRAM pin. Their runs on release 1.2's
 base are recorded in ``runs/eco_rehearsal_1.rst``, those on release 1.3's
 base, where the top's patch follows its new worst hold end, in
 ``runs/eco_rehearsal_2.rst``, and those on release 1.4's base, where both
 patches follow their level's new worst hold end (the scan input of
 ``break_s4[4]`` in the tile, address bit 4 of the SRAM ``u_gain_a`` at the
 top), with the crosstalk check on their layouts, in
-``runs/eco_rehearsal_3.rst``.
+``runs/eco_rehearsal_3.rst``. The run record "Rehearsal ECOs on release
+1.4's base, the route held and the SRAM pin on a buffer" has the top's
+patch again, with a spare buffer between the delay cell and the SRAM pin,
+and the stage's route with the other wires held fixed.

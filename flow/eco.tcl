@@ -144,6 +144,10 @@ proc eco_insert_before {load spare} {
     set name [$spare getName]_out
     set new [odb::dbNet_create [ord::get_db_block] $name]
     if {$new eq "NULL"} { eco_fail "net $name exists" }
+    # The new net takes the routing rule of the load's old net, so that a
+    # judged net cut by a spare stays spaced as the base routed it.
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} { $new setNonDefaultRule $rule }
     eco_connect [lindex $inputs 0] $net
     eco_connect $output $new
     eco_connect $load $new

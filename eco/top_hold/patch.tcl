@@ -5,9 +5,17 @@
 # from table_address[4] through the buffer load_slew11239, which stands 20 um
 # below the pin. The spare is picked near that buffer, since the SRAM's own
 # centre lies far inside the macro.
+#
+# A delay cell holds its output through some 24 kohm, and driving the SRAM pin
+# itself it put a new SRAM control net over the glitch bar (26.7% of VDD). So a
+# spare buffer of the same cluster drives the pin, and the delay cell drives
+# only the short net into that buffer. The delay goes after load_slew11239,
+# because that buffer's net also feeds addr_in[4] of the other three SRAMs.
 
 set sram u_gain_a.u_macro
 set pin {addr_in[4]}
 eco_watch $sram $pin
 set delay [eco_pick_spare delay load_slew11239]
-eco_insert_before [eco_iterm $sram $pin] $delay
+set buffer [eco_pick_spare buf [$delay getName]]
+eco_insert_before [eco_iterm $sram $pin] $buffer
+eco_insert_before [eco_iterm [$buffer getName] A] $delay

@@ -783,6 +783,28 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `release-1.4`_
+   * - eco-top-hold-4
+     - ttr_top
+     - 800bc78
+     - the top's rehearsal ECO again, the other wires held fixed for the route and a spare buffer between the delay cell and ``addr_in[4]``: hold there +10.7 to +74.2 ps (stage); ``frozen``, ``parasitics`` and ``slack`` only, 4 nets rerouted (4 touched); the same 34 judged nets over the glitch bar as the base
+     - +80.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-4`_
+   * - eco-tile-hold-4
+     - ttr_tile
+     - 800bc78
+     - the tile's rehearsal ECO again, the other wires held fixed for the route: hold at ``break_s4[4]/SI`` +10.2 to +76.2 ps (stage); ``frozen`` and ``parasitics`` only, 3 nets rerouted (3 touched, 5 before); crosstalk as on the base
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 3280 die
+     - `eco-rehearsal-4`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -811,6 +833,7 @@ Commits are those of the flow and RTL that the run used.
 .. _xtalk-1: xtalk_1.rst
 .. _release-1.4: release_1_4.rst
 .. _eco-rehearsal-3: eco_rehearsal_3.rst
+.. _eco-rehearsal-4: eco_rehearsal_4.rst
 .. _routed-repair-1: routed_repair_1.rst
 .. _eco-rehearsal-2: eco_rehearsal_2.rst
 .. _release-1.3: release_1_3.rst

@@ -27,6 +27,7 @@ help:
 	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
 	@echo "make xtalk          crosstalk bound, skew under it, glitch screen and census (after sign-off)"
+	@echo "make rule-spacing   spacing of the nets under a non-default rule on both routed layouts"
 	@echo "make test           the CI checks"
 	@echo "make signoff        both levels to GDS, sign-off, own checks and views"
 	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
@@ -86,7 +87,7 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_tile.toml || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim || status=1; \
+	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim rule-spacing || status=1; \
 	$(MAKE) --no-print-directory xtalk || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
@@ -118,3 +119,4 @@ include flow/views.mk
 include flow/power.mk
 include flow/eco.mk
 include flow/xtalk.mk
+include flow/rule_spacing.mk

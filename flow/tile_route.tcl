@@ -13,6 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # 30 um or more (flow/xtalk_rules.tcl)
 source flow/xtalk_rules.tcl
 xtalk_rules
+foreach hook $::env(RULE_HOOKS) {
+    source $hook
+}
 
 # Global route
 global_route -guide_file $tile_dir/9_route.guide -congestion_report_file $tile_dir/reports/9_congestion.rpt

@@ -258,6 +258,10 @@ check on its DEF.
      - 10.6 (10)
      - 8, 8
      - no gain over the layer fix alone
+   * - Layer fix, with every rule net marked against automatic tapering
+     - 11.4 (11)
+     - 8, 8
+     - the router does not keep that mark, and its log says so
 
 Open points
 -----------

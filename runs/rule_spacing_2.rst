@@ -51,7 +51,7 @@ as taper too (16.7 um), but found no neighbour close enough to fail. A
 healthy net of the same kind, ``net246`` (32 loads, 20.4 um), has 9.5 um of
 taper, all of it in the rows of its loads. The router's own summary agrees
 with the check: 1,147 um of rule wire written as taper, of which 84.2 um on
-34 nets away from pins (the log lines are in the tools' README, section
+34 nets away from pins (the log lines are in Tools, section
 Rule hooks).
 
 By the shape that breaks the rule, 127 of the 279 violations are tapered

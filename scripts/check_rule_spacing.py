@@ -647,8 +647,10 @@ class Layout:
 
     def own_pins(self):
         """Pin shapes of every rule net, and the access regions of its pins:
-        the placed box of a standard cell, and the shapes of a block's or the
-        design's pin grown by one row."""
+        the shapes of each pin, of a cell, a block or the design, grown by one
+        row. The router tapers a rule net within that reach of its pins (on
+        release 1.4's tile all but 10 of 31,048 tapered shapes lay within
+        264 nm of their pin, and vias up to 229 nm outside the cell's box)."""
         own = collections.defaultdict(list)
         regions = collections.defaultdict(list)
         if self.row_height is None:
@@ -667,17 +669,13 @@ class Layout:
                     raise InputError("net %s: component %s not placed" % (self.net_names[net], component))
                 macro, size, layers, box = self.placed(component)
                 x, y, orient = self.components[component][1]
-                block = macro in self.library.blocks
-                if not block:
-                    regions[net].append(box)
                 for layer, entries in layers.items():
                     for name, kind, rect in entries:
                         if name != pin:
                             continue
                         shape = transform(orient, size, rect, x, y)
                         own[net].append((layer, shape))
-                        if block:
-                            regions[net].append((shape[0] - grow, shape[1] - grow, shape[2] + grow, shape[3] + grow))
+                        regions[net].append((shape[0] - grow, shape[1] - grow, shape[2] + grow, shape[3] + grow))
         self.classify_tapers(regions)
         return own
 
@@ -705,9 +703,10 @@ class Layout:
         return pins
 
     def classify_tapers(self, regions):
-        """A tapered shape that touches the access region of one of its net's
-        pins keeps the flag taper and is not judged; any other is judged
-        against the rule as outside."""
+        """A tapered shape that lies wholly within the access region of one
+        of its net's pins keeps the flag taper and is not judged; any other,
+        a stretch that runs on beyond the region too, is judged against the
+        rule as outside."""
         self.taper_inside = collections.Counter()
         self.taper_outside = collections.Counter()
         self.piece_place = {}
@@ -718,7 +717,8 @@ class Layout:
                 inside = True
                 for shape_layer, position in members:
                     shape = self.shapes[shape_layer][position]
-                    if any(gap(shape, box) == (0, 0) for box in boxes):
+                    if any(box[0] <= shape[0] and box[1] <= shape[1] and shape[2] <= box[2] and shape[3] <= box[3]
+                           for box in boxes):
                         self.taper_inside[rule] += 1
                     else:
                         self.shapes[shape_layer][position] = shape[:5] + ("outside",)

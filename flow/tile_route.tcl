@@ -46,6 +46,7 @@ detailed_route -output_drc $tile_dir/reports/9_route_drc.rpt -top_routing_layer 
 # Hold under the crosstalk bound: sign-off's extraction read the tile's worst
 # end 9 ps worse under the bound than this one
 xtalk_hold_eco 8 $tile_dir/9_route.spef $tile_dir/reports/9_route_hold_drc.rpt $top_layer
+xtalk_rules_after_repair "the hold step" $tile_dir/reports/9_route_rules_drc.rpt $top_layer
 
 # ASAP7's LEF has no antenna rules, so the report stays empty.
 check_antennas -report_file $tile_dir/reports/9_antenna.rpt

@@ -80,7 +80,7 @@ top-route: $(TOP_DIR)/8_global_route.odb
 
 # Clock tree, routing and fill, timed at SS and FF, whose Liberty counts by content
 TOP_TREE = flow/top_clock.tcl
-$(eval $(call top_step,8_cts,flow/top_cts.tcl $(TOP_TREE),$(TOP_DIR)/7_placed.odb $(LIBS_FF)))
+$(eval $(call top_step,8_cts,flow/top_cts.tcl flow/xtalk_rules.tcl $(TOP_TREE),$(TOP_DIR)/7_placed.odb $(LIBS_FF)))
 $(eval $(call top_step,9_route,flow/top_route.tcl flow/xtalk_rules.tcl $(TOP_TREE) $(TREE_HOOKS) $(ROUTED_HOOKS),$(TOP_DIR)/8_cts.odb $(LIBS_FF),\
   $(TOP_DIR)/9_route.guide))
 $(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_route.odb $(LIBS_FF),\

@@ -4,6 +4,7 @@ source flow/top_settings.tcl
 set corners {SS FF}
 source flow/top_setup.tcl
 source flow/top_clock.tcl
+source flow/xtalk_rules.tcl
 
 open_stage 7_placed
 constrain $func_sdc
@@ -59,6 +60,13 @@ detailed_placement
 clock_wire_rc
 free_scan_enable_for_repair
 set clock_layers M4-M7
+# Clock wires under xtalk_clock, per um (kohm, fF)
+# scripts/clock_rule_rc.py fits these to release 1.4's sign-off extraction of
+# its 227 clock nets of 20 um or more under the rule (M4 to M7), with each pin's
+# via stack as a term of its own. The kit's M5 values are 0.0193 and 0.1716.
+set clock_rule_resistance 0.01446
+set clock_rule_capacitance 0.13875
+clock_rule_wire_rc $clock_layers $clock_rule_resistance $clock_rule_capacitance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
@@ -67,10 +75,14 @@ estimate_parasitics -placement
 # gates. The tree builder counts each tile with the delay that its model gives
 # from the clk pin to the tile's registers, so the tile pins are reached about
 # 165 ps (SS) ahead of the top's own registers, and it balances the SRAM clock
-# pins as registers.
+# pins as registers. The tree builder lays no rule of its own: every clock
+# net takes xtalk_clock as soon as the tree stands, and the tree is balanced
+# on that rule's wire values.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers {*}$::step_options(clock_tree)
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -apply_ndr none {*}$::step_options(clock_tree)
+xtalk_clock_rule
 repair_clock_nets
+xtalk_clock_rule
 
 # Repair
 # From here on the port budgets follow the tree. Setup binds at SS and hold at
@@ -78,6 +90,8 @@ repair_clock_nets
 # global routes of the write strobes, from the packet decoder in the south to
 # the SRAMs at mid-height, cost about 110 ps more than the placement foretells.
 constrain_on_tree $func_sdc
+clock_rule_wire_rc $clock_layers $clock_rule_resistance $clock_rule_capacitance
+estimate_parasitics -placement
 free_scan_enable_for_repair
 report_corners 8_cts_tree
 pad_input_hold
@@ -88,6 +102,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $cts_hold_margin
 detailed_placement
 check_placement
+xtalk_clock_rule
 
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement

@@ -69,6 +69,7 @@ save_stage 9_detailed
 foreach hook $::env(ROUTED_HOOKS) {
     source $hook
 }
+xtalk_rules_after_repair "the routed repair" $top_dir/reports/9_route_rules_drc.rpt $top_layer 2 4 30
 
 # Slew limits that the repair left
 # A long net into a small cell can keep its slew over the limit through every
@@ -140,6 +141,7 @@ if {[llength $slow_loads]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $top_dir/reports/9_route_slew_drc.rpt -top_routing_layer $top_layer
+    xtalk_rules_after_repair "the slew buffers" $top_dir/reports/9_route_slew_rules_drc.rpt $top_layer 2 4 30
 }
 
 # ASAP7 has no antenna rules, so this must find nothing.

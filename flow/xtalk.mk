@@ -240,3 +240,35 @@ xtalk-selftest:
 	  fi; \
 	fi; \
 	exit $$status
+
+# Wire values of the clock rule at each level, fitted to sign-off's
+# extraction of its final layout (the clock tree steps hold release 1.4's)
+CLOCK_RULE_DIR ?= $(BUILD)/clock_rule_rc
+clock_rule_inputs = --def $(BUILD)/$(1)/10_final.def --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef
+
+.PHONY: clock-rule-rc clock-rule-rc-selftest
+
+clock-rule-rc:
+	@mkdir -p $(CLOCK_RULE_DIR)
+	$(foreach level,ttr_tile ttr_top,$(PYTHON_EXE) scripts/clock_rule_rc.py --level $(level) \
+	  $(call clock_rule_inputs,$(level)) > $(CLOCK_RULE_DIR)/$(level).txt && cat $(CLOCK_RULE_DIR)/$(level).txt &&) true
+
+# The fit seen to fail on a SPEF cut after its first thousand nets and on a
+# missing file
+clock-rule-rc-selftest:
+	@mkdir -p $(CLOCK_RULE_DIR)/selftest
+	awk '/^\*D_NET/ { nets++ } nets <= 1000' $(BUILD)/signoff/ttr_tile/parasitics/SS.spef > $(CLOCK_RULE_DIR)/selftest/cut.spef
+	@rm -f $(CLOCK_RULE_DIR)/selftest/missing.spef
+	@status=0; \
+	for case in "cut:lacks" "missing:cannot read"; do \
+	  bad=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON_EXE) scripts/clock_rule_rc.py --level ttr_tile --def $(BUILD)/ttr_tile/10_final.def \
+	      --spef $(CLOCK_RULE_DIR)/selftest/$$bad.spef > $(CLOCK_RULE_DIR)/selftest/$$bad.log 2>&1; then \
+	    echo "FAIL clock-rule-rc-selftest: the fit passed the $$bad SPEF"; status=1; \
+	  elif grep -q "$$message" $(CLOCK_RULE_DIR)/selftest/$$bad.log; then \
+	    echo "PASS clock-rule-rc-selftest: the fit failed the $$bad SPEF: $$(tail -1 $(CLOCK_RULE_DIR)/selftest/$$bad.log)"; \
+	  else \
+	    echo "FAIL clock-rule-rc-selftest: the $$bad SPEF failed, but not with '$$message'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -114,23 +114,63 @@ proc xtalk_strong_driver {net {weakest 2} {drive_to 4} {min_um 30}} {
     return 0
 }
 
+# Clock rule
+# Every clock net takes xtalk_clock, and a rule that the tree builder laid is
+# replaced. The clock steps call this right after the tree is built and again
+# after each step that can add clock nets.
+proc xtalk_clock_rule {{spacing *3} {width *1}} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule xtalk_clock] eq "NULL"} {
+        create_ndr -name xtalk_clock -spacing $spacing -width $width
+    }
+    set rule [$block findNonDefaultRule xtalk_clock]
+    assign_ndr -ndr xtalk_clock -all_clocks
+    set clocks 0
+    set added 0
+    set replaced 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        incr clocks
+        set old [$net getNonDefaultRule]
+        if {$old ne "NULL" && [$old getName] eq "xtalk_clock"} continue
+        if {$old eq "NULL"} { incr added } else { incr replaced }
+        $net setNonDefaultRule $rule
+    }
+    if {!$clocks} { error "xtalk rules: no clock net in the design" }
+    puts "xtalk clock rule: $clocks clock nets at $spacing the spacing and $width the width, $added without the rule before and $replaced under another rule"
+}
+
+# Estimates of the clock wires under the rule
+# The layout tool prices the tree's trunks by the layer values of the clock
+# layers and leaves set_wire_rc -clock unused, so the clock layers take the
+# rule wire's values while the tree is built and placed. Estimates on the
+# placement read set_wire_rc -signal for signal nets and for the nets into
+# register clock pins, so these keep the plain values. The route
+# steps restore the layer values, because global-route estimates price every
+# net by them.
+proc clock_rule_wire_rc {layers resistance capacitance} {
+    set tech [ord::get_db_tech]
+    regexp {^(\S+)-(\S+)$} $layers -> low high
+    set low_level [[$tech findLayer $low] getRoutingLevel]
+    set high_level [[$tech findLayer $high] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $low_level || $level > $high_level} continue
+        set_layer_rc -layer [$layer getName] -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
 # Rules of a level: CLOCK_SPACING (or none) and CLOCK_WIDTH for every clock
 # net, QUIET_SPACING and QUIET_WIDTH for the judged nets, and the drive of
 # their weak drivers (xtalk_strong_driver: WEAKEST, DRIVE_TO, MIN_UM)
 proc xtalk_rules {{clock_spacing *3} {clock_width *1} {quiet_spacing *3} {quiet_width *1} {weakest 2} {drive_to 4} {min_um 30}} {
     set block [ord::get_db_block]
-    if {[$block findNonDefaultRule xtalk_quiet] eq "NULL"} {
-        if {$clock_spacing ne "none"} {
-            create_ndr -name xtalk_clock -spacing $clock_spacing -width $clock_width
-        }
-        create_ndr -name xtalk_quiet -spacing $quiet_spacing -width $quiet_width
-    }
-    set clocks 0
     if {$clock_spacing ne "none"} {
-        assign_ndr -ndr xtalk_clock -all_clocks
-        foreach net [$block getNets] {
-            if {[$net getSigType] eq "CLOCK"} { incr clocks }
-        }
+        xtalk_clock_rule $clock_spacing $clock_width
+    }
+    if {[$block findNonDefaultRule xtalk_quiet] eq "NULL"} {
+        create_ndr -name xtalk_quiet -spacing $quiet_spacing -width $quiet_width
     }
     set count 0
     set stronger 0
@@ -140,7 +180,93 @@ proc xtalk_rules {{clock_spacing *3} {clock_width *1} {quiet_spacing *3} {quiet_
         incr stronger [xtalk_strong_driver $net $weakest $drive_to $min_um]
         incr count
     }
-    puts "xtalk rules: $clocks clock nets at $clock_spacing the spacing and $clock_width the width, $count enable, reset and SRAM control nets at $quiet_spacing and $quiet_width, $stronger of their drivers made ${drive_to}-fold"
+    puts "xtalk rules: $count enable, reset and SRAM control nets at $quiet_spacing the spacing and $quiet_width the width, $stronger of their drivers made ${drive_to}-fold"
+}
+
+# Rules on the nets that a routed repair made or rebuffered
+# A repair on the routed layout routes the nets that it adds or changes
+# itself, without the rules. Every clock net without xtalk_clock and every
+# judged net without xtalk_quiet takes its rule here, the weak drivers of
+# judged nets are made stronger as in xtalk_rules, and those nets and the
+# nets of every resized driver are routed again. The other cells keep their
+# places and the other nets their wires.
+proc xtalk_rules_after_repair {label drc_report top_layer {weakest 2} {drive_to 4} {min_um 30}} {
+    set block [ord::get_db_block]
+    set clock_rule [$block findNonDefaultRule xtalk_clock]
+    set quiet_rule [$block findNonDefaultRule xtalk_quiet]
+    if {$clock_rule eq "NULL" || $quiet_rule eq "NULL"} {
+        error "xtalk rules: $label: the design has no xtalk_clock or xtalk_quiet rule"
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    global_route -start_incremental
+
+    set reroute [dict create]
+    set clocks 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "xtalk_clock"} continue
+        $net setNonDefaultRule $clock_rule
+        dict set reroute [$net getName] $net
+        incr clocks
+    }
+    set quiet 0
+    set stronger 0
+    set judged 0
+    foreach net [xtalk_quiet_nets] {
+        if {[$net getSigType] eq "CLOCK"} continue
+        incr judged
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "xtalk_quiet"} {
+            $net setNonDefaultRule $quiet_rule
+            dict set reroute [$net getName] $net
+            incr quiet
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![xtalk_strong_driver $net $weakest $drive_to $min_um]} continue
+        incr stronger
+        $driver setPlacementStatus PLACED
+        foreach iterm [$driver getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
+            dict set reroute [$pin_net getName] $pin_net
+        }
+    }
+    puts "xtalk rules after $label: $clocks clock nets took xtalk_clock, $quiet of $judged judged nets took xtalk_quiet, $stronger of their drivers made ${drive_to}-fold"
+
+    # The incremental global route follows netlist edits alone, not a change
+    # of rule, so each net whose rule changed has one pin taken off and put
+    # back, which marks it for routing.
+    dict for {name net} $reroute {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $kept
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name net} $reroute {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    if {[dict size $reroute]} {
+        detailed_route -output_drc $drc_report -top_routing_layer $top_layer
+    }
+    puts "xtalk rules after $label: [dict size $reroute] nets routed again"
 }
 
 # Hold under the crosstalk bound, as a scripted step on the routed layout

@@ -14,6 +14,10 @@ repair_routed_timing -setup_margin 45 -hold_margin 10 -hold_args {-hold_missed_o
     -route_args {-droute_time_limit 1200}
 set_dont_use $delay_cells
 
+# The nets that this repair added or rebuffered take their rules and driver floor
+# before the noise-cure rounds route the judged nets again (flow/xtalk_rules.tcl).
+xtalk_rules_after_repair "the first routed repair" $::top_dir/reports/9_route_first_rules_drc.rpt $::top_layer 2 4 30
+
 # laypnr's noise cures on the nets that the glitch screen judges, and on no other
 # (flow/xtalk_rules.tcl names them: clock-gate enables, scan enable, reset, SRAM
 # clock and control, and the tiles' enable and scan enable). Every other net is

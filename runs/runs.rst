@@ -805,6 +805,17 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 3280 die
      - `eco-rehearsal-4`_
+   * - xtalk-b1
+     - both
+     - a09d461
+     - release 1.5's first attempt: clock rule laid as the tree stands and the tree built on the rule wire's R and C, rules and driver floor after each routed repair; ``make xtalk``: top setup under the bound -158.5 ps (232 ends), hold -44.2 ps, skew 154.4 ps, glitches over the bar 0, 7, 3, 1, 9; clock coupling 24.9%; sign-off setup +103.7 / hold +7.1 ps, own power 17.119 mW
+     - +103.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-2`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -838,3 +849,4 @@ Commits are those of the flow and RTL that the run used.
 .. _eco-rehearsal-2: eco_rehearsal_2.rst
 .. _release-1.3: release_1_3.rst
 .. _xtalk-layers-1: xtalk_layers_1.rst
+.. _xtalk-2: xtalk_2.rst

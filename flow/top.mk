@@ -28,6 +28,7 @@ TREE_HOOKS = tools/top_tree_hooks.tcl
 ROUTED_HOOKS = tools/top_routed_hooks.tcl
 FINISH_HOOKS = tools/top_finish_hooks.tcl
 export TREE_HOOKS ROUTED_HOOKS FINISH_HOOKS
+export XT_PYTHON = $(PYTHON_EXE)
 
 .PHONY: top top-route top-images top-check top-ci-checks top-cts top-final top-final-images top-timing top-bumps
 
@@ -81,9 +82,11 @@ top-route: $(TOP_DIR)/8_global_route.odb
 # Clock tree, routing and fill, timed at SS and FF, whose Liberty counts by content
 TOP_TREE = flow/top_clock.tcl
 $(eval $(call top_step,8_cts,flow/top_cts.tcl flow/xtalk_rules.tcl $(TOP_TREE),$(TOP_DIR)/7_placed.odb $(LIBS_FF)))
-$(eval $(call top_step,9_route,flow/top_route.tcl flow/xtalk_rules.tcl $(TOP_TREE) $(TREE_HOOKS) $(ROUTED_HOOKS),$(TOP_DIR)/8_cts.odb $(LIBS_FF),\
+$(eval $(call top_step,9_route,flow/top_route.tcl flow/xtalk_rules.tcl $(TOP_TREE) $(TREE_HOOKS) $(ROUTED_HOOKS) $(RULE_HOOKS),$(TOP_DIR)/8_cts.odb $(LIBS_FF),\
   $(TOP_DIR)/9_route.guide))
-$(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_route.odb $(LIBS_FF),\
+$(eval $(call top_step,9_xtalk,flow/top_xtalk.tcl flow/coupled_extraction.tcl flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py \
+  scripts/switching_windows.py $(TOP_TREE),$(TOP_DIR)/9_route.odb $(LIBS_FF)))
+$(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_xtalk.odb $(LIBS_FF),\
   $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef))
 
 top-cts: $(TOP_DIR)/8_cts.odb

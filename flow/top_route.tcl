@@ -13,10 +13,17 @@ set clock_layers M4-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Spacing against crosstalk on the clock nets and the nets that the glitch
-# screen judges, and four-fold drivers for the weakest of the latter, those of
-# 30 um or more (flow/xtalk_rules.tcl)
+# screen judges, four-fold drivers for the weakest of the latter, and
+# repeaters on the long ones (flow/xtalk_rules.tcl, settings in
+# flow/top_settings.tcl)
 source flow/xtalk_rules.tcl
-xtalk_rules *3 *1 *3 *1 2 4 30
+xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+xtalk_repeaters $quiet_max_um
+detailed_placement
+xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+foreach hook $::env(RULE_HOOKS) {
+    source $hook
+}
 
 # Global route
 global_route -guide_file $top_dir/9_route.guide -congestion_report_file $top_dir/reports/9_congestion.rpt -verbose
@@ -29,7 +36,10 @@ foreach hook $::env(TREE_HOOKS) {
     source $hook
 }
 # the tree's repair adds clock nets, which take the clock's rule too
-xtalk_rules *3 *1 *3 *1 2 4 30
+xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+foreach hook $::env(RULE_HOOKS) {
+    source $hook
+}
 detailed_placement
 global_route -end_incremental
 constrain_on_tree $func_sdc -global_routing
@@ -69,7 +79,7 @@ save_stage 9_detailed
 foreach hook $::env(ROUTED_HOOKS) {
     source $hook
 }
-xtalk_rules_after_repair "the routed repair" $top_dir/reports/9_route_rules_drc.rpt $top_layer 2 4 30
+xtalk_rules_after_repair "the routed repair" $top_dir/reports/9_route_rules_drc.rpt $top_layer 2 4 $quiet_min_um
 
 # Slew limits that the repair left
 # A long net into a small cell can keep its slew over the limit through every
@@ -141,7 +151,7 @@ if {[llength $slow_loads]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $top_dir/reports/9_route_slew_drc.rpt -top_routing_layer $top_layer
-    xtalk_rules_after_repair "the slew buffers" $top_dir/reports/9_route_slew_rules_drc.rpt $top_layer 2 4 30
+    xtalk_rules_after_repair "the slew buffers" $top_dir/reports/9_route_slew_rules_drc.rpt $top_layer 2 4 $quiet_min_um
 }
 
 # ASAP7 has no antenna rules, so this must find nothing.

@@ -41,6 +41,18 @@ set control_ports {link_enable link_gap rst_n}
 set signal_layers M2-M7
 set power_layers {M8 M9}
 
+# crosstalk rules (flow/xtalk_rules.tcl)
+# Five sixths of the clock nets' coupling comes from neighbours on their own
+# layer (run xtalk-layers-1.4), so the top's clock nets keep five times the
+# layer's spacing, two free tracks to either side. The judged nets keep three
+# times, and their one- and two-fold drivers take four-fold cells from 15 um
+# on, which reaches the short SRAM control nets behind the weakest gates.
+set clock_spacing *5
+set quiet_min_um 15
+# Judged nets longer than this get repeaters before the global route, since
+# their own wire held the worst glitches of release 1.4 (46 to 111 um)
+set quiet_max_um 40
+
 # power grid
 # The M5 straps are twice as far apart as in the tile, because over the SRAM stack
 # M5 is one of the two layers left for the signals that run north.

@@ -241,6 +241,9 @@ proc xtalk_rules_after_repair {label drc_report top_layer {weakest 2} {drive_to 
         }
     }
     puts "xtalk rules after $label: $clocks clock nets took xtalk_clock, $quiet of $judged judged nets took xtalk_quiet, $stronger of their drivers made ${drive_to}-fold"
+    foreach hook $::env(RULE_HOOKS) {
+        source $hook
+    }
 
     # The incremental global route follows netlist edits alone, not a change
     # of rule, so each net whose rule changed has one pin taken off and put
@@ -267,6 +270,31 @@ proc xtalk_rules_after_repair {label drc_report top_layer {weakest 2} {drive_to 
         detailed_route -output_drc $drc_report -top_routing_layer $top_layer
     }
     puts "xtalk rules after $label: [dict size $reroute] nets routed again"
+}
+
+# Repeaters on the long judged nets
+# A judged net of more than MAX_UM of estimated wire gets repeaters from the
+# design repair, with every other net held; the worst glitches of release 1.4
+# were on judged nets of 46 to 111 um, held through their own wire as much as
+# through their drivers. The new nets take the rules in the next xtalk_rules.
+proc xtalk_repeaters {max_um} {
+    set block [ord::get_db_block]
+    set judged [dict create]
+    foreach net [xtalk_quiet_nets] {
+        dict set judged [$net getName] 1
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $judged [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set before [llength [$block getInsts]]
+    repair_design -max_wire_length $max_um
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "xtalk repeaters: [expr {[llength [$block getInsts]] - $before}] cells on [dict size $judged] judged nets, at most $max_um um of wire each"
 }
 
 # Hold under the crosstalk bound, as a scripted step on the routed layout

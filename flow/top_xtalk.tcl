@@ -1,0 +1,133 @@
+# ttr_top repair under crosstalk, on the routed layout extracted as sign-off extracts it
+#
+# The layout tool's own extraction keeps less than half of the coupling that
+# sign-off's keeps (on release 1.4's tile 2.4 pF against 5.6 pF, on the same
+# layout), so a repair on it does not see what the crosstalk check judges.
+# The routed layout is extracted here by the open extraction that sign-off
+# runs, with the same rules, the switching windows are taken as the check
+# takes them, and the timer reads the windowed copy with the bound's factors.
+# Setup and then hold are repaired on it, and only the changed nets are
+# routed again.
+
+source flow/top_settings.tcl
+set corners {SS FF}
+source flow/top_setup.tcl
+source flow/top_clock.tcl
+source flow/xtalk_rules.tcl
+source scripts/xtalk_windows.tcl
+
+open_stage 9_route
+set clock_layers M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+constrain $func_sdc
+clock_wire_rc
+set_propagated_clock [all_clocks]
+pad_input_hold
+
+# Extraction of the layout as it stands, and the timer on it under windows
+proc read_under_bound {file} {
+    foreach corner $::corners {
+        read_spef -corner $corner -max -coupling_reduction_factor 2.0 $file
+        read_spef -corner $corner -min -coupling_reduction_factor 0.0 $file
+    }
+}
+
+proc extract_layout {round} {
+    set def $::top_dir/9_xtalk_extract.def
+    set spef $::top_dir/9_xtalk_$round.spef
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::sram_lef $::env(TILE_LEF)]
+    exec {*}$::env(COUPLED_EXTRACTOR) flow/coupled_extraction.tcl > $::top_dir/logs/9_xtalk_extract_$round.log 2>@1
+    return $spef
+}
+
+proc read_windowed {spef round} {
+    read_under_bound $spef
+    report_corners 9_xtalk_${round}_bound
+    set period [get_property [get_clocks clk] period]
+    set windows $::top_dir/9_xtalk_windows_$round.tsv
+    puts "xtalk round $round: windows [xtalk_write_windows $windows top $period]"
+    set windowed $::top_dir/9_xtalk_windowed_$round.spef
+    puts [exec $::env(XT_PYTHON) scripts/xtalk_windowed_spef.py --spef $spef --windows $windows --out $windowed]
+    read_under_bound $windowed
+    report_corners 9_xtalk_${round}_windowed
+}
+
+# Cells that a repair adds, resizes or connects anew are the only ones that
+# move in the legalisation after it, and every net on them is routed again.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets [lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "-" : [$net getName]} }]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] $nets]
+    }
+    return $states
+}
+
+proc route_changed {before round} {
+    set block [ord::get_db_block]
+    set after [cell_states]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    set rerouted [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+            dict set rerouted [$net getName] 1
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::top_dir/reports/9_xtalk_${round}_drc.rpt -top_routing_layer $::top_layer
+    puts "xtalk round $round: [llength $changed] cells added or changed\
+ ([expr {[dict size $after] - [dict size $before]}] more in all), [dict size $rerouted] nets routed again"
+    return [llength $changed]
+}
+
+# Rounds
+# Each round first mends slew and capacitance on the extraction as it is, as
+# sign-off judges them (the hold cells of the round before can leave a slow
+# input), and then repairs setup and hold on its windowed copy. A repaired net
+# is timed on its estimate until the next extraction, so the next round takes
+# up what the estimate missed.
+set xtalk_rounds 3
+set xtalk_setup_margin 5
+set xtalk_hold_margin 3
+set top_layer [lindex [split $signal_layers -] 1]
+for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
+    set spef [extract_layout $round]
+    set before [cell_states]
+    global_route -start_incremental
+    read_spef $spef
+    repair_design
+    if {$round <= $xtalk_rounds} {
+        read_windowed $spef $round
+        repair_timing -setup -setup_margin $xtalk_setup_margin {*}$::step_options(xtalk_setup)
+        repair_hold $xtalk_hold_margin
+    }
+    # the nets that the repair adds take their rules before they are routed
+    xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+    foreach hook $::env(RULE_HOOKS) {
+        source $hook
+    }
+    if {![route_changed $before $round] && $round > $xtalk_rounds} break
+}
+save_stage 9_xtalk

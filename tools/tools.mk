@@ -57,3 +57,8 @@ define prove_equivalent
 	  || { tail -30 run.log; echo "equivalence: $(1) not proved"; exit 1; }
 	@grep -h "Verdict" $(6)/run.log
 endef
+
+# The open extraction that sign-off runs, for the top's repair under crosstalk
+# (flow/top_xtalk.tcl): on release 1.4's tile laypnr's own extraction kept
+# 2.4 pF of coupling where this one keeps 5.6 pF, as sign-off does.
+export COUPLED_EXTRACTOR = openroad -threads $(THREADS) -no_splash -exit

@@ -29,3 +29,8 @@ set ::step_options(route_setup) {-few_cells}
 # Hold repair pads only the ends that miss the margin. By default it also pads the
 # ends that meet it narrowly, which took 1,900 buffers for one failing end.
 set ::step_options(hold) {-hold_missed_only}
+
+# The repair under crosstalk (flow/top_xtalk.tcl) leaves the clock tree as it
+# stands: laypnr's setup repair otherwise moves tree cells for near misses,
+# which took the skew under windows from 138.7 to 147.5 ps on release 1.4's top.
+set ::step_options(xtalk_setup) {-skip_last_gasp}

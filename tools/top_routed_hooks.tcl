@@ -16,7 +16,7 @@ set_dont_use $delay_cells
 
 # The nets that this repair added or rebuffered take their rules and driver floor
 # before the noise-cure rounds route the judged nets again (flow/xtalk_rules.tcl).
-xtalk_rules_after_repair "the first routed repair" $::top_dir/reports/9_route_first_rules_drc.rpt $::top_layer 2 4 30
+xtalk_rules_after_repair "the first routed repair" $::top_dir/reports/9_route_first_rules_drc.rpt $::top_layer 2 4 $::quiet_min_um
 
 # laypnr's noise cures on the nets that the glitch screen judges, and on no other
 # (flow/xtalk_rules.tcl names them: clock-gate enables, scan enable, reset, SRAM

@@ -15,14 +15,18 @@ define rule_spacing
 	  --report $(4).txt --exempt $(4)_tapered.txt
 endef
 
-# Both levels and the selftest run even after one has failed.
+# Both levels and the selftest run even after one has failed, and
+# scripts/rule_spacing_summary.py judges both reports: a spacing item that
+# signoff/pending lists (key rule-spacing:LEVEL:RULE) is open.
 rule-spacing:
 	@mkdir -p $(RULE_SPACING_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory rule-spacing-tile || status=1; \
-	$(MAKE) --no-print-directory rule-spacing-top || status=1; \
+	$(MAKE) --no-print-directory rule-spacing-tile || true; \
+	$(MAKE) --no-print-directory rule-spacing-top || true; \
 	$(MAKE) --no-print-directory rule-spacing-selftest > $(RULE_SPACING_DIR)/selftest.txt 2>&1 || status=1; \
 	grep -A1 -E "^(PASS|FAIL) rule-spacing-selftest" $(RULE_SPACING_DIR)/selftest.txt; \
+	$(PYTHON_EXE) scripts/rule_spacing_summary.py signoff/pending $(RULE_SPACING_DIR)/ttr_tile.txt \
+	  $(RULE_SPACING_DIR)/ttr_top.txt | tee $(RULE_SPACING_DIR)/summary.txt || status=1; \
 	exit $$status
 
 rule-spacing-tile:

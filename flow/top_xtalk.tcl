@@ -67,6 +67,33 @@ proc cell_states {} {
     return $states
 }
 
+# Nets squeezed from both sides
+# Where coupling costs a path both its hold and its setup (the link inputs
+# into the feeder and the SRAM write data on release 1.4's top), delay cells
+# cannot mend hold without breaking setup. The data nets of each such end's
+# worst hold path take the judged nets' spacing and are routed again.
+set ::xtalk_spaced [dict create]
+proc space_squeezed {hold_below setup_below} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule xtalk_quiet]
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_below -group_path_count 100000 -endpoint_path_count 1] {
+        set end [$path_end pin]
+        set setup [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
+        if {$setup eq "" || [get_property $setup slack] >= $setup_below} continue
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+            $net setNonDefaultRule $rule
+            dict set ::xtalk_spaced [$net getName] $net
+            incr count
+        }
+    }
+    puts "xtalk: $count nets of ends under $hold_below ps of hold and $setup_below ps of setup take xtalk_quiet"
+}
+
 proc route_changed {before round} {
     set block [ord::get_db_block]
     set after [cell_states]
@@ -87,6 +114,22 @@ proc route_changed {before round} {
     }
     check_placement
     set rerouted [dict create]
+    # a net that changed its rule alone is marked for the incremental route
+    # by taking one pin off and putting it back
+    dict for {name net} $::xtalk_spaced {
+        dict set rerouted $name 1
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set ::xtalk_spaced [dict create]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -111,6 +154,8 @@ proc route_changed {before round} {
 set xtalk_rounds 3
 set xtalk_setup_margin 5
 set xtalk_hold_margin 3
+set xtalk_squeezed_hold 0
+set xtalk_squeezed_setup 30
 set top_layer [lindex [split $signal_layers -] 1]
 for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
     set spef [extract_layout $round]
@@ -120,6 +165,7 @@ for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
     repair_design
     if {$round <= $xtalk_rounds} {
         read_windowed $spef $round
+        space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
         repair_timing -setup -setup_margin $xtalk_setup_margin {*}$::step_options(xtalk_setup)
         repair_hold $xtalk_hold_margin
     }

@@ -350,12 +350,46 @@ the same layer is taken, and its parallel run at each spacing is multiplied by
 the extraction rules' coupling per um at that spacing, in the context of the
 metal above and below. What the SPEF holds beyond that estimate is counted as
 coupling from the other layers. The SPEF writes each coupling capacitance
-under one of its two nets only, so the split counts it on both. The target
+under both of its nets, and the split takes it once for each. The target
 fails on a missing or unparsed input, on a clock wire that overlaps another
 net's wire, and when more than 5% of the clock nets, or of a sample of signal
 nets, are estimated over 1.2 times their SPEF coupling plus 0.1 fF. Its
 selftest moves the tile's clock wires one track onto their neighbours, drops
 M5 from the rules, and removes the DEF, and each run must fail.
+
+Rule spacing. Sign-off holds every net to the LEF spacing alone, so an own
+check (``make rule-spacing``) reads each routed DEF and measures, for every
+net under a non-default rule, the spacing of its wires, vias and patches to
+every other net's metal and pins on the same layer against the rule. The
+router draws a rule net at the default rule within reach of its pins (the
+taper), so a tapered shape that lies wholly within one row (0.27 um) of one
+of its own net's pins is counted, not judged; any other metal, a tapered
+stretch that runs on beyond that reach too, is judged. Power and ground do
+not switch and are counted apart. The check fails on a violation that
+``signoff/pending`` does not list (key ``rule-spacing:LEVEL:RULE``), on an
+input that it cannot read, and on a pending row under which nothing fails.
+Its selftest moves one rule wire of the tile one pitch, garbles a DEF line
+and removes the DEF, and each run must fail.
+
+What the layout does against crosstalk. Both levels lay the clock rule as
+soon as the tree stands, and the tree builder balances the tree on the rule
+wire's resistance and capacitance, fitted to release 1.4's sign-off
+extraction of the clock nets under the rule (``make clock-rule-rc``). The
+tile's clock nets keep three times the spacing and the top's five times, two
+free tracks to either side, since five sixths of the top's clock coupling
+come from neighbours on the same layer. The judged nets keep three times the
+spacing on the clock layers (M4 and up), their one- and two-fold drivers are
+made four-fold, and at the top the judged nets longer than 40 um get
+repeaters before the global route. Every net that a later repair adds or
+rebuffers takes its rule and driver floor before it is routed. After the
+top's route a further step extracts the layout with sign-off's own
+extraction (the layout tool's keeps under half of the coupling), takes the
+switching windows as the check does, and in three rounds repairs slew on the
+extraction as it is, then setup and hold on the windowed copy under the
+bound's factors, routing only what it changed. Where an end misses hold
+under windows with less than 30 ps of setup under windows to give, delay
+cells cannot mend it, so the data nets of its worst hold path take the
+judged nets' spacing and are routed again.
 
 What the hierarchical extraction leaves out:
 

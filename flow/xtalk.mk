@@ -123,8 +123,14 @@ define xtalk_screen
 	  --libs-ss $(LIBS_SS) $(XTALK_SRAM_LIB) $(if $(filter top,$(1)),$(TILE_LIB_SS)) \
 	  --libs-ff $(LIBS_FF) $(XTALK_SRAM_LIB) $(if $(filter top,$(1)),$(TILE_LIB_FF)) \
 	  --windows $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(mode):$(corner):$(XTALK_DIR)/windowed/windows_$(1)_$(mode)_$(corner).tsv)) \
+	  --rule-spacing $(XTALK_RULE_SPACING_$(1)) \
 	  --port-driver $(XTALK_PORT_DRIVER) --bar $(XTALK_BAR) $(3) --report $(XTALK_DIR)/reports/screen_$(1).txt
 endef
+
+# Spacing of each level's rules, in times the layer's (flow/tile_route.tcl,
+# flow/top_settings.tcl), for the census's count of the tracks they take
+XTALK_RULE_SPACING_tile = xtalk_clock=3 xtalk_quiet=3
+XTALK_RULE_SPACING_top = xtalk_clock=5 xtalk_quiet=3
 
 xtalk-screen:
 	@mkdir -p $(XTALK_DIR)/reports $(XTALK_DIR)/logs $(XTALK_DIR)/tables

@@ -625,6 +625,8 @@ def main():
     parser.add_argument("--write-kinds", help="write the port nets' kinds here (tile)")
     parser.add_argument("--windows", nargs="+", default=[], metavar="MODE:CORNER:FILE",
                         help="switching windows of the level, one file a mode and corner")
+    parser.add_argument("--rule-spacing", nargs="*", default=["xtalk_clock=3", "xtalk_quiet=3", "CTS_NDR_0=2"],
+                        metavar="RULE=TIMES", help="spacing of each non-default rule, in times the layer's")
     parser.add_argument("--write-candidates", help="for the selftest: held nets under the bar that one neighbour moved onto their edge would put over it")
     parser.add_argument("--bar", type=float, default=0.25, help="glitch bar as a share of VDD")
     parser.add_argument("--report", required=True)
@@ -680,6 +682,10 @@ def main():
 
     c_scale = units["C"]
     r_scale = units["R"]
+    rule_spacing = {}
+    for item in args.rule_spacing:
+        name, _, times = item.partition("=")
+        rule_spacing[name] = float(times)
 
     # Couplings by neighbouring net
     unresolved = 0
@@ -947,7 +953,7 @@ def main():
     note()
     if rules:
         for rule, (count, length) in sorted(rules.items()):
-            spacing = {"xtalk_clock": 3, "xtalk_quiet": 3, "CTS_NDR_0": 2}.get(rule)
+            spacing = rule_spacing.get(rule)
             extra = "" if spacing is None else ", about %.1f mm of tracks more than plain wires" % (
                 length / 1000 * (spacing - 1))
             note("non-default rule %s: %d nets, %.2f mm of wire%s" % (rule, count, length / 1000, extra))

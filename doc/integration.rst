@@ -147,32 +147,34 @@ Crosstalk
 ---------
 
 Sign-off times every net with its coupling capacitance as if its neighbours
-were quiet. From release 1.4 the block's own crosstalk check (``make
-xtalk``, the plan's "Crosstalk" section) bounds what coupling can cost: late
-arrivals with every coupling capacitance of sign-off's extraction doubled,
-early ones with none, on data and clock nets alike, and a glitch estimate
-for every held net against a bar of 25% of VDD. Under that bound the tile
-meets setup and hold (+11.9 and +1.7 ps) and has no glitch over the bar;
-the top and the whole design flat miss it, and these items stand open in
-``signoff/pending`` with their figures (release-1.4, ``runs/xtalk_1.rst``):
+were quiet. The block's own crosstalk check (``make xtalk``, the plan's
+"Crosstalk" section) takes the coupling of sign-off's extraction twice for
+late arrivals and not at all for early ones where a neighbour's switching
+window overlaps the net's own, and once elsewhere, and screens every held
+net for glitches against a bar of 25% of VDD. The window-less bound, every
+neighbour at its worst time, is reported beside it. In release 1.5 the top
+meets setup and hold under windows; the tile and the whole design miss setup
+by 0.6 and 2.4 ps on one tile path, skew under windows is 106.8 ps, and 14
+of the top's judged nets are over the glitch bar. These items stand open in
+``signoff/pending`` with their figures (release-1.5, ``runs/xtalk_3.rst``):
 
-=============================================== ============= =============
-Figure (release 1.4)                            Top           Flat
-=============================================== ============= =============
-setup under the bound, SS                       -114.0 ps     -131.6 ps
-hold under the bound, FF                        -39.5 ps      -39.5 ps
-skew through the hierarchy under the bound      \-            141.1 ps (SS)
-judged nets over the glitch bar                 34            \-
-=============================================== ============= =============
+=============================================== ============ ============ ============
+Figure (release 1.5)                            Tile         Top          Flat
+=============================================== ============ ============ ============
+setup under windows, SS (bound)                 -0.6 (-5.3)  +6.3 (-1.3)  -2.4 (-7.8)
+hold under windows, FF (bound)                  +7.2 (+1.8)  +4.8 (+2.1)  +4.7 (+1.0)
+skew through the hierarchy under windows        \-           \-           106.8 (SS)
+judged nets over the glitch bar under windows   0            14           \-
+=============================================== ============ ============ ============
 
-The bound takes every neighbour to switch against a net at the worst time,
-so it is an upper bound, not a forecast; a chip team with a timing-window
-analysis of its own will read less. The coupling that the hierarchical
-extraction leaves out is the top's M7 over the tiles (33 nets, 2.67 mm of
-wire, at most 171 fF on a plane bound) against the tiles' M6. Wires of the
-chip over the block are not counted either; the block uses M8 and M9 for its
-supply grid alone. Clock nets at both levels, and the nets that the screen
-judges, keep three times the layer's spacing.
+The windows come from the bound's own arrivals and are wider than real ones;
+a chip team with a timing-window analysis of its own will read the same or
+less. The coupling that the hierarchical extraction leaves out is the top's
+M7 over the tiles against the tiles' M6. Wires of the chip over the block
+are not counted either; the block uses M8 and M9 for its supply grid alone.
+The tile's clock nets and the judged nets of both levels keep three times
+the layer's spacing and the top's clock nets five times, but the router
+tapers some of that wire beyond the pins' reach (``make rule-spacing``).
 
 Link sender and reset
 ---------------------

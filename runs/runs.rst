@@ -816,6 +816,83 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `xtalk-2`_
+   * - xtalk-1.4-windowed
+     - both
+     - 42b70ca
+     - release 1.4's layouts under the windowed crosstalk check: the reset glitches were impossible switchings; top setup and hold under windows -108.8 / -32.4 ps, flat -125.6 / -32.4 ps, skew 138.7 ps, 20 judged nets over the bar
+     - -108.8
+     - -1,953.8
+     - -32.4 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-3`_
+   * - rule-spacing-1.4
+     - both
+     - 9dfcbc8
+     - the rule spacing check on release 1.4: no wire drawn under a rule breaks it, tapered metal away from pins does (tile 15 nets, top 128)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `rule-spacing-1`_
+   * - rule-spacing-2
+     - ttr_tile
+     - 7be9ae5
+     - the tile's judged nets held to M4-M6: violations 279 to 16, SIGNOFF PASS at +45.4 / +11.2 ps; seven trials that did not help
+     - +45.4
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `rule-spacing-2`_
+   * - xtalk-b2
+     - ttr_top
+     - 9a4e92c
+     - one round of repair under windows on sign-off's extraction after release 1.4's route: setup under windows -67.3 ps, hold -15.6 ps; one slew miss at sign-off (``--only slack,electrical``)
+     - +77.0
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-3`_
+   * - xtalk-b3
+     - ttr_top
+     - 9a4e92c
+     - three rounds, slew first and the tree left alone, on release 1.4's route: setup under windows -1.7 ps, hold -16.9 ps, skew 148.1 ps, every limit met
+     - +77.4
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-3`_
+   * - xtalk-b4
+     - both
+     - b15ae6d
+     - xtalk-b1's clock steps, the rule hooks at both levels, five times the clock spacing, repeaters and drivers on judged nets, and the three rounds: the last round's detailed route did not close (2,094 violations), the finishing step stopped on 1,367 markers
+     - \-
+     - \-
+     - \-
+     - 11 nets gave up the rule
+     - 1,367
+     - 55,113 die
+     - `xtalk-3`_
+   * - xtalk-b5
+     - both
+     - bf0ee27
+     - xtalk-b4 with the data nets of squeezed hold ends spaced: routed clean; top setup / hold under windows +6.3 / +4.8 ps, tile -0.6 ps setup, flat -2.4 ps, skew 106.8 ps, 14 judged nets over the bar; the tile's and the top's ``--record`` runs SIGNOFF PASS (28, 30)
+     - +48.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-3`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -850,3 +927,6 @@ Commits are those of the flow and RTL that the run used.
 .. _release-1.3: release_1_3.rst
 .. _xtalk-layers-1: xtalk_layers_1.rst
 .. _xtalk-2: xtalk_2.rst
+.. _xtalk-3: xtalk_3.rst
+.. _rule-spacing-1: rule_spacing_1.rst
+.. _rule-spacing-2: rule_spacing_2.rst

@@ -117,6 +117,15 @@ repair buffer, with 1 to 2.8 kohm of its own wire behind a driver of 1 to
 top's clock coupling comes from neighbours on the wire's own layer, so three
 times the spacing left most of it in place.
 
+The windowed check was seen to fail on bad inputs. ``make xtalk-selftest``
+moved one neighbour's window onto the edge of a held net at the top (on
+release 1.4 ``net3116`` onto reset ``net56``, which it raised from 4.2% to
+14.1%), and the screen failed that net at a bar between the two, where a
+control run with the windows as they were did not. An ECO's reports are
+judged on the base's bars (``--base``): a copy of xtalk-b5's top screen with
+one SRAM control net added over the bar failed on that net, and the same
+reports judged against themselves passed.
+
 Attempts of release 1.5
 -----------------------
 

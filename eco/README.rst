@@ -84,8 +84,7 @@ Rehearsals
 ----------
 
 ``tile_hold`` and ``top_hold`` raise the worst hold end at FF of each level by
-a spare delay cell, with the function unchanged. At the top a spare buffer
-of the same cluster follows the delay cell and drives the SRAM pin. Their runs on release 1.2's
+a spare delay cell, with the function unchanged. Their runs on release 1.2's
 base are recorded in ``runs/eco_rehearsal_1.rst``, those on release 1.3's
 base, where the top's patch follows its new worst hold end, in
 ``runs/eco_rehearsal_2.rst``, and those on release 1.4's base, where both
@@ -96,3 +95,12 @@ top), with the crosstalk check on their layouts, in
 1.4's base, the route held and the SRAM pin on a buffer" has the top's
 patch again, with a spare buffer between the delay cell and the SRAM pin,
 and the stage's route with the other wires held fixed.
+
+On release 1.5's base both patches follow their level's worst hold end once
+more: the scan input of ``g_reading[0].u_correct.time_s6[1]`` in the tile
+and the scan input of ``u_enable_reset.row_enable[2]`` at the top. The top's
+end is a flop's scan input rather than an SRAM pin, so its patch takes the
+delay cell alone. A patch whose end is an SRAM pin must put a spare buffer of
+the same cluster on the pin and let the delay cell drive only the buffer's
+input. These runs, with their sign-off and crosstalk checks, are in the run
+record "Rehearsal ECOs on release 1.5's base".

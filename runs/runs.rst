@@ -893,6 +893,39 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `xtalk-3`_
+   * - eco-tile-hold-5
+     - ttr_tile
+     - 63141c0
+     - metal-only ECO on release 1.5's base: the spare delay cell at ``g_reading[0].u_correct.time_s6[1]/SI``, hold there +11.4 to +69.3 ps (stage); SIGNOFF PASS, frozen base layers, 3 nets rerouted (3 touched); 42 rule spacing violations over the base's
+     - +49.2
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `eco-rehearsal-5`_
+   * - eco-tile-hold-top-5
+     - ttr_top
+     - 63141c0
+     - the top on eco-tile-hold-5's views with its own base layout: not run (out of time), nor the crosstalk check on the tile ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 55,113 die
+     - `eco-rehearsal-5`_
+   * - eco-top-hold-5
+     - ttr_top
+     - 63141c0
+     - metal-only ECO on release 1.5's base: the spare delay cell at ``u_enable_reset.row_enable[2]/SI``, no buffer (no SRAM pin), hold there +10.7 to +55.6 ps (stage); SIGNOFF PASS, frozen base layers, 3 nets rerouted (3 touched); crosstalk as on the base, which fails; 31 rule spacing violations over the base's
+     - +48.4
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-5`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -930,3 +963,4 @@ Commits are those of the flow and RTL that the run used.
 .. _xtalk-3: xtalk_3.rst
 .. _rule-spacing-1: rule_spacing_1.rst
 .. _rule-spacing-2: rule_spacing_2.rst
+.. _eco-rehearsal-5: eco_rehearsal_5.rst

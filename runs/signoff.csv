@@ -17,18 +17,18 @@ ttr_tile,wire_length_um,72412.1
 ttr_tile-eco-tile_hold,bench_cycles,3007
 ttr_tile-eco-tile_hold,bench_latency_cycles,12
 ttr_tile-eco-tile_hold,bench_towers_per_crossing,192
-ttr_tile-eco-tile_hold,cell_area_um2,2131.51
+ttr_tile-eco-tile_hold,cell_area_um2,2132.14
 ttr_tile-eco-tile_hold,core_area_um2,3150.45
 ttr_tile-eco-tile_hold,die_area_um2,3280.5
 ttr_tile-eco-tile_hold,excepted_endpoints,0
 ttr_tile-eco-tile_hold,exceptions,2
-ttr_tile-eco-tile_hold,hold_slack_ns,0.010944
+ttr_tile-eco-tile_hold,hold_slack_ns,0.011616
 ttr_tile-eco-tile_hold,period_ns,0.891
-ttr_tile-eco-tile_hold,power_mw,8.4319
-ttr_tile-eco-tile_hold,setup_slack_ns,0.051524
+ttr_tile-eco-tile_hold,power_mw,8.41659
+ttr_tile-eco-tile_hold,setup_slack_ns,0.049188
 ttr_tile-eco-tile_hold,synth_cells,11469
 ttr_tile-eco-tile_hold,timed_endpoints,9630
-ttr_tile-eco-tile_hold,wire_length_um,72252.8
+ttr_tile-eco-tile_hold,wire_length_um,72423.6
 ttr_top,bench_cycles,3007
 ttr_top,bench_latency_cycles,12
 ttr_top,bench_towers_per_crossing,192
@@ -64,16 +64,16 @@ ttr_top-eco-tile_hold,wire_length_um,730038
 ttr_top-eco-top_hold,bench_cycles,3007
 ttr_top-eco-top_hold,bench_latency_cycles,12
 ttr_top-eco-top_hold,bench_towers_per_crossing,192
-ttr_top-eco-top_hold,cell_area_um2,3039.87
+ttr_top-eco-top_hold,cell_area_um2,3310.33
 ttr_top-eco-top_hold,core_area_um2,54010.2
 ttr_top-eco-top_hold,die_area_um2,55113
 ttr_top-eco-top_hold,excepted_endpoints,0
 ttr_top-eco-top_hold,exceptions,2
-ttr_top-eco-top_hold,hold_slack_ns,0.009703
-ttr_top-eco-top_hold,own_power_mw,17.3054
+ttr_top-eco-top_hold,hold_slack_ns,0.009579
+ttr_top-eco-top_hold,own_power_mw,18.4785
 ttr_top-eco-top_hold,period_ns,0.891
-ttr_top-eco-top_hold,power_mw,114.313
-ttr_top-eco-top_hold,setup_slack_ns,0.080748
-ttr_top-eco-top_hold,synth_cells,11285
+ttr_top-eco-top_hold,power_mw,115.361
+ttr_top-eco-top_hold,setup_slack_ns,0.04836
+ttr_top-eco-top_hold,synth_cells,11275
 ttr_top-eco-top_hold,timed_endpoints,33104
-ttr_top-eco-top_hold,wire_length_um,730098
+ttr_top-eco-top_hold,wire_length_um,741692

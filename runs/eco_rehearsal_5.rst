@@ -108,6 +108,12 @@ include the comparison with the base's glitch bars. Every timing, skew and
 glitch figure is that of the base (top glitches over the bar: 1 clock-gate
 enable, 1 reset, 8 scan enable and 4 SRAM control nets), and the only
 changes are the one new net in the extraction and 14 more coupled pairs.
+These runs read the pending list of commit 625b307, which still held
+release 1.4's rows. Judged again against the release's list (commit
+ef1c2f3) by ``scripts/xtalk_summary.py`` on the same reports, the base ends
+``crosstalk: OPEN`` with 71 items passed, and the top ECO ``crosstalk:
+OPEN`` with 73, the comparison with the base's glitch bars among them.
+
 ``make tile-eco-xtalk ECO=tile_hold`` was not run, since it reads the
 extraction of the top on the tile ECO's views, and that sign-off was not
 run (see below).

@@ -926,6 +926,17 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `eco-rehearsal-5`_
+   * - release-1.5
+     - both
+     - ef1c2f3
+     - release 1.5: ``make signoff`` in a clean checkout, 93.8 min, SIGNOFF PASS at both levels at the release bars (top goals +45 ps and 20.30 mW), every own check and the views pass, the crosstalk check OPEN on seven pending items and the rule spacing check on three; own power 18.478 mW, flat +39.6 / +10.0 ps; layouts bit for bit those of xtalk-b5
+     - +48.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.5`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -964,3 +975,4 @@ Commits are those of the flow and RTL that the run used.
 .. _rule-spacing-1: rule_spacing_1.rst
 .. _rule-spacing-2: rule_spacing_2.rst
 .. _eco-rehearsal-5: eco_rehearsal_5.rst
+.. _release-1.5: release_1_5.rst

@@ -75,9 +75,10 @@ After the ECO the tile's worst hold end is the scan input of
 ``u_table_store.g_row[3].offset_west_s3[17]`` (+9.6 ps).
 
 The top on the tile ECO's views (``eco/tile_hold/ttr_top.toml``, run
-eco-tile-hold-top-5) was not signed off. The two top sign-off runs take
-about 25 minutes each one after the other, and only the top ECO's run fitted
-in the time given to this rehearsal.
+eco-tile-hold-top-5) was signed off after the release run, with
+``--record``::
+
+  SIGNOFF PASS ttr_top-eco-tile_hold: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Crosstalk
 ---------
@@ -114,9 +115,10 @@ ef1c2f3) by ``scripts/xtalk_summary.py`` on the same reports, the base ends
 ``crosstalk: OPEN`` with 71 items passed, and the top ECO ``crosstalk:
 OPEN`` with 73, the comparison with the base's glitch bars among them.
 
-``make tile-eco-xtalk ECO=tile_hold`` was not run, since it reads the
-extraction of the top on the tile ECO's views, and that sign-off was not
-run (see below).
+``make tile-eco-xtalk ECO=tile_hold`` ran after that sign-off. Judged
+against the release's pending list and the base's glitch bars it ends
+``crosstalk: OPEN`` with 73 items passed and the same seven open items as
+the base, and its selftest fails on all of its bad inputs.
 
 Rule spacing
 ------------
@@ -153,6 +155,5 @@ The base's crosstalk check fails, as listed above, and the top ECO's check
 fails on the same items. Both ECOs add rule spacing violations beside fixed
 clock and scan enable wires (42 in the tile, 31 at the top), which were not
 repaired. A fix would let the router move a rule net's neighbour, or pick a
-spare whose tie and output route clear of the clock wires. The top on the
-tile ECO's views was not signed off, so its ``levels`` check, the flat
-timing on the new views and ``make tile-eco-xtalk`` were not run either.
+spare whose tie and output route clear of the clock wires. The flat timing and the chip netlist run on the tile ECO's views
+(``make tile-eco-checks``) were not run.

@@ -907,10 +907,10 @@ Commits are those of the flow and RTL that the run used.
    * - eco-tile-hold-top-5
      - ttr_top
      - 63141c0
-     - the top on eco-tile-hold-5's views with its own base layout: not run (out of time), nor the crosstalk check on the tile ECO
-     - \-
-     - \-
-     - \-
+     - the top on eco-tile-hold-5's views with its own base layout: SIGNOFF PASS 29 (``--record``); the tile ECO's crosstalk check OPEN on the base's seven items, no judged net over the base's bars; ``tile-eco-checks`` not run
+     - +48.4
+     - 0
+     - +9.5 (FF)
      - \-
      - \-
      - 55,113 die

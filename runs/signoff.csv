@@ -48,19 +48,19 @@ ttr_top,wire_length_um,741692
 ttr_top-eco-tile_hold,bench_cycles,3007
 ttr_top-eco-tile_hold,bench_latency_cycles,12
 ttr_top-eco-tile_hold,bench_towers_per_crossing,192
-ttr_top-eco-tile_hold,cell_area_um2,3039.87
+ttr_top-eco-tile_hold,cell_area_um2,3310.33
 ttr_top-eco-tile_hold,core_area_um2,54010.2
 ttr_top-eco-tile_hold,die_area_um2,55113
 ttr_top-eco-tile_hold,excepted_endpoints,0
 ttr_top-eco-tile_hold,exceptions,2
-ttr_top-eco-tile_hold,hold_slack_ns,0.008876
-ttr_top-eco-tile_hold,own_power_mw,17.3051
+ttr_top-eco-tile_hold,hold_slack_ns,0.009492
+ttr_top-eco-tile_hold,own_power_mw,18.4785
 ttr_top-eco-tile_hold,period_ns,0.891
-ttr_top-eco-tile_hold,power_mw,114.313
-ttr_top-eco-tile_hold,setup_slack_ns,0.08075
-ttr_top-eco-tile_hold,synth_cells,11285
+ttr_top-eco-tile_hold,power_mw,115.365
+ttr_top-eco-tile_hold,setup_slack_ns,0.04836
+ttr_top-eco-tile_hold,synth_cells,11275
 ttr_top-eco-tile_hold,timed_endpoints,33104
-ttr_top-eco-tile_hold,wire_length_um,730038
+ttr_top-eco-tile_hold,wire_length_um,741692
 ttr_top-eco-top_hold,bench_cycles,3007
 ttr_top-eco-top_hold,bench_latency_cycles,12
 ttr_top-eco-top_hold,bench_towers_per_crossing,192

@@ -278,3 +278,23 @@ clock-rule-rc-selftest:
 	  fi; \
 	done; \
 	exit $$status
+
+# Stage by stage reading of the worst windowed skew pair and of chosen data
+# paths, flat at SS in the functional mode: nominal and windowed arrivals of
+# each point beside its net's coupling (scripts/stage_reading.tcl,
+# scripts/stage_coupling.py). STAGE_SINKS and STAGE_ENDS name the pins.
+STAGE_SINKS ?=
+STAGE_ENDS ?=
+STAGE_DIR ?= $(XTALK_DIR)/stages
+.PHONY: xtalk-stages
+xtalk-stages:
+	@mkdir -p $(STAGE_DIR)
+	@for parasitics in nominal windowed; do \
+	  echo "stage reading: $$parasitics, log $(STAGE_DIR)/$$parasitics.log"; \
+	  HIER_MODE=func HIER_CORNER=SS HIER_REPORT=$(STAGE_DIR)/session_$$parasitics.txt \
+	  HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_TILE_NETLIST=$(HIER_TILE_NETLIST) \
+	  HIER_TOP_SPEF=$(subst %,SS,$(XTALK_TOP_SPEF)) HIER_TILE_SPEF=$(subst %,SS,$(XTALK_TILE_SPEF)) \
+	  HIER_PARASITICS=$$parasitics HIER_WINDOWED_DIR=$(XTALK_DIR)/windowed HIER_SDC=constraints/ttr_top_func.sdc \
+	  STAGE_SINKS='$(STAGE_SINKS)' STAGE_ENDS='$(STAGE_ENDS)' STAGE_TABLE=$(STAGE_DIR)/$$parasitics.tsv \
+	  $(call time_flat,scripts/stage_reading.tcl,$(STAGE_DIR)/$$parasitics.log) || { tail -5 $(STAGE_DIR)/$$parasitics.log; exit 1; }; \
+	done

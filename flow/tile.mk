@@ -60,7 +60,10 @@ RULE_HOOKS = tools/rule_hooks.tcl
 export RULE_HOOKS
 $(eval $(call tile_step,8_cts,flow/tile_cts.tcl flow/tile_corners.tcl flow/xtalk_rules.tcl,$(TILE_DIR)/7_placed.odb $(LIBS_FF)))
 $(eval $(call tile_step,9_route,flow/tile_route.tcl flow/tile_corners.tcl flow/xtalk_rules.tcl $(RULE_HOOKS),$(TILE_DIR)/8_cts.odb $(LIBS_FF)))
-$(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TILE_DIR)/9_route.odb $(LIBS_FF),\
+$(eval $(call tile_step,9_xtalk,flow/tile_xtalk.tcl flow/tile_corners.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl \
+  flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py scripts/switching_windows.py,\
+  $(TILE_DIR)/9_route.odb $(LIBS_FF)))
+$(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TILE_DIR)/9_xtalk.odb $(LIBS_FF),\
   $(TILE_DIR)/10_final.v $(TILE_DIR)/10_final.spef))
 
 # GDS: the routed DEF with the kit's cells

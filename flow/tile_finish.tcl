@@ -4,7 +4,7 @@ source flow/tile_settings.tcl
 source flow/tile_setup.tcl
 source flow/tile_corners.tcl
 
-open_stage 9_route
+open_stage 9_xtalk
 
 # Fillers
 # Plain fillers only, in each threshold family, since a gap takes the

@@ -84,7 +84,7 @@ TOP_TREE = flow/top_clock.tcl
 $(eval $(call top_step,8_cts,flow/top_cts.tcl flow/xtalk_rules.tcl $(TOP_TREE),$(TOP_DIR)/7_placed.odb $(LIBS_FF)))
 $(eval $(call top_step,9_route,flow/top_route.tcl flow/xtalk_rules.tcl $(TOP_TREE) $(TREE_HOOKS) $(ROUTED_HOOKS) $(RULE_HOOKS),$(TOP_DIR)/8_cts.odb $(LIBS_FF),\
   $(TOP_DIR)/9_route.guide))
-$(eval $(call top_step,9_xtalk,flow/top_xtalk.tcl flow/coupled_extraction.tcl flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py \
+$(eval $(call top_step,9_xtalk,flow/top_xtalk.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py \
   scripts/switching_windows.py $(TOP_TREE),$(TOP_DIR)/9_route.odb $(LIBS_FF)))
 $(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_xtalk.odb $(LIBS_FF),\
   $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef))

@@ -1,0 +1,56 @@
+# ttr_tile repair under crosstalk, on the routed layout extracted as sign-off extracts it (flow/xtalk_repair.tcl)
+
+source flow/tile_settings.tcl
+source flow/tile_setup.tcl
+source flow/tile_corners.tcl
+source flow/xtalk_rules.tcl
+source scripts/xtalk_windows.tcl
+source flow/xtalk_repair.tcl
+
+set corners {SS FF}
+open_stage 9_route
+set xtalk_dir $tile_dir
+set xtalk_level tile
+set xtalk_macro_lefs {}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+constrain $func_sdc
+clock_wire_rc
+set_propagated_clock [all_clocks]
+free_scan_enable
+
+# Rounds
+# Release 1.5's tile met every target but one under windows: a carry path of
+# the reading select (reached_s5 to distance_s6) missed setup by 0.6 ps, and
+# by 2.4 ps flat in the top, where the tile's clock comes 2 ps later. The setup
+# margin covers that difference. As at the top, each round mends slew and
+# capacitance on the extraction first. Hold repair mends missed ends alone:
+# with the repair's own padding of narrow ends, the first layout took 444
+# delay cells for 3 ps of margin.
+set xtalk_rounds 2
+set xtalk_setup_margin 8
+set xtalk_hold_margin 3
+set xtalk_squeezed_hold 0
+set xtalk_squeezed_setup 30
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
+    set spef [extract_layout $round]
+    set before [cell_states]
+    global_route -start_incremental
+    read_spef $spef
+    repair_design
+    if {$round <= $xtalk_rounds} {
+        read_windowed $spef $round
+        space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
+        repair_timing -setup -setup_margin $xtalk_setup_margin
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin $xtalk_hold_margin {*}$::step_options(xtalk_hold)
+        set_dont_use $delay_cells
+    }
+    xtalk_rules
+    foreach hook $::env(RULE_HOOKS) {
+        source $hook
+    }
+    if {![route_changed $before $round] && $round > $xtalk_rounds} break
+}
+save_stage 9_xtalk

@@ -1,0 +1,132 @@
+# Repair under crosstalk on the routed layout of a level, extracted as sign-off extracts it
+#
+# The layout tool's own extraction keeps less than half of the coupling that
+# sign-off's keeps (on release 1.4's tile 2.4 pF against 5.6 pF, on the same
+# layout), so a repair on it does not see what the crosstalk check judges.
+# The level's step extracts its routed layout by the open extraction that
+# sign-off runs, with the same rules, takes the switching windows as the check
+# takes them, and reads the windowed copy with the bound's factors. Setup and
+# then hold are repaired on it, and only the changed nets are routed again.
+# The step sets xtalk_dir (its build folder), xtalk_level (tile or top),
+# xtalk_macro_lefs and top_layer before it calls these.
+
+# Extraction of the layout as it stands, and the timer on it under windows
+proc read_under_bound {file} {
+    foreach corner $::corners {
+        read_spef -corner $corner -max -coupling_reduction_factor 2.0 $file
+        read_spef -corner $corner -min -coupling_reduction_factor 0.0 $file
+    }
+}
+
+proc extract_layout {round} {
+    set def $::xtalk_dir/9_xtalk_extract.def
+    set spef $::xtalk_dir/9_xtalk_$round.spef
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::xtalk_macro_lefs]
+    exec {*}$::env(COUPLED_EXTRACTOR) flow/coupled_extraction.tcl > $::xtalk_dir/logs/9_xtalk_extract_$round.log 2>@1
+    return $spef
+}
+
+proc read_windowed {spef round} {
+    read_under_bound $spef
+    report_corners 9_xtalk_${round}_bound
+    set period [get_property [get_clocks clk] period]
+    set windows $::xtalk_dir/9_xtalk_windows_$round.tsv
+    puts "xtalk round $round: windows [xtalk_write_windows $windows $::xtalk_level $period]"
+    set windowed $::xtalk_dir/9_xtalk_windowed_$round.spef
+    puts [exec $::env(XT_PYTHON) scripts/xtalk_windowed_spef.py --spef $spef --windows $windows --out $windowed]
+    read_under_bound $windowed
+    report_corners 9_xtalk_${round}_windowed
+}
+
+# Cells that a repair adds, resizes or connects anew are the only ones that
+# move in the legalisation after it, and every net on them is routed again.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets [lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "-" : [$net getName]} }]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] $nets]
+    }
+    return $states
+}
+
+# Nets squeezed from both sides
+# Where coupling costs a path both its hold and its setup (the link inputs
+# into the feeder and the SRAM write data on release 1.4's top), delay cells
+# cannot mend hold without breaking setup. The data nets of each such end's
+# worst hold path take the judged nets' spacing and are routed again.
+set ::xtalk_spaced [dict create]
+proc space_squeezed {hold_below setup_below} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule xtalk_quiet]
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_below -group_path_count 100000 -endpoint_path_count 1] {
+        set end [$path_end pin]
+        set setup [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
+        if {$setup eq "" || [get_property $setup slack] >= $setup_below} continue
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+            $net setNonDefaultRule $rule
+            dict set ::xtalk_spaced [$net getName] $net
+            incr count
+        }
+    }
+    puts "xtalk: $count nets of ends under $hold_below ps of hold and $setup_below ps of setup take xtalk_quiet"
+}
+
+proc route_changed {before round} {
+    set block [ord::get_db_block]
+    set after [cell_states]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    set rerouted [dict create]
+    # a net that changed its rule alone is marked for the incremental route
+    # by taking one pin off and putting it back
+    dict for {name net} $::xtalk_spaced {
+        dict set rerouted $name 1
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set ::xtalk_spaced [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+            dict set rerouted [$net getName] 1
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::xtalk_dir/reports/9_xtalk_${round}_drc.rpt -top_routing_layer $::top_layer
+    puts "xtalk round $round: [llength $changed] cells added or changed\
+ ([expr {[dict size $after] - [dict size $before]}] more in all), [dict size $rerouted] nets routed again"
+    return [llength $changed]
+}
+

@@ -62,3 +62,7 @@ endef
 # (flow/top_xtalk.tcl): on release 1.4's tile laypnr's own extraction kept
 # 2.4 pF of coupling where this one keeps 5.6 pF, as sign-off does.
 export COUPLED_EXTRACTOR = openroad -threads $(THREADS) -no_splash -exit
+
+# The layout tool for scripts that a layout step runs on its own database
+# (the crosstalk steps' net tables)
+export LAYOUT_TOOL = laypnr -threads $(THREADS) -no_splash -exit

@@ -61,10 +61,34 @@ export RULE_HOOKS
 $(eval $(call tile_step,8_cts,flow/tile_cts.tcl flow/tile_corners.tcl flow/xtalk_rules.tcl,$(TILE_DIR)/7_placed.odb $(LIBS_FF)))
 $(eval $(call tile_step,9_route,flow/tile_route.tcl flow/tile_corners.tcl flow/xtalk_rules.tcl $(RULE_HOOKS),$(TILE_DIR)/8_cts.odb $(LIBS_FF)))
 $(eval $(call tile_step,9_xtalk,flow/tile_xtalk.tcl flow/tile_corners.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl \
-  flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py scripts/switching_windows.py,\
+  flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py scripts/switching_windows.py \
+  scripts/xtalk_nets.tcl scripts/xtalk_screen.py,\
   $(TILE_DIR)/9_route.odb $(LIBS_FF)))
 $(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TILE_DIR)/9_xtalk.odb $(LIBS_FF),\
   $(TILE_DIR)/10_final.v $(TILE_DIR)/10_final.spef))
+
+# Kinds of the tile's port nets, for the top's glitch screen in its crosstalk
+# step: the screen of the routed tile on its own extraction, which exits 1
+# when a net is over the bar, so the kinds file alone is judged here
+TILE_KINDS = $(TILE_DIR)/views/ttr_tile_kinds.txt
+export TILE_KINDS
+
+$(TILE_KINDS): $(TILE_DIR)/10_final.odb $(TILE_DIR)/10_final.spef scripts/xtalk_nets.tcl scripts/xtalk_screen.py
+	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/reports
+	rm -f $@
+	for corner in SS FF; do \
+	  XT_LEVEL=tile XT_CORNER=$$corner XT_DB=$(TILE_DIR)/10_final.odb XT_SPEF=$(TILE_DIR)/10_final.spef \
+	    XT_SDC=constraints/ttr_tile_func.sdc XT_TABLE=$(TILE_DIR)/reports/kinds_nets_$$corner.tsv \
+	    $(call layout,scripts/xtalk_nets.tcl,$(TILE_DIR)/logs/kinds_nets_$$corner.log) || exit 1; \
+	done
+	-$(PYTHON_EXE) scripts/xtalk_screen.py --level tile --spef $(TILE_DIR)/10_final.spef \
+	  --table-ss $(TILE_DIR)/reports/kinds_nets_SS.tsv --table-ff $(TILE_DIR)/reports/kinds_nets_FF.tsv \
+	  --libs-ss $(LIBS_SS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	  --libs-ff $(LIBS_FF) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	  --write-kinds $@ --report $(TILE_DIR)/reports/kinds_screen.txt > /dev/null
+	@test -s $@ || { echo "FAIL: no port kinds in $@"; exit 1; }
+
+tile-views: $(TILE_KINDS)
 
 # GDS: the routed DEF with the kit's cells
 # $(call merge_gds,DEF,TOP,LEFS,GDS_FILES,OUTPUT,LOG)

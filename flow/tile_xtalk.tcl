@@ -24,29 +24,38 @@ free_scan_enable
 # the reading select (reached_s5 to distance_s6) missed setup by 0.6 ps, and
 # by 2.4 ps flat in the top, where the tile's clock comes 2 ps later. The setup
 # margin covers that difference. As at the top, each round mends slew and
-# capacitance on the extraction first. Hold repair mends missed ends alone:
-# with the repair's own padding of narrow ends, the first layout took 444
-# delay cells for 3 ps of margin.
+# capacitance on the extraction first, and screens and cures the judged nets.
+# Hold repair mends missed ends alone: with the repair's own padding of narrow
+# ends, the first layout took 444 delay cells for 3 ps of margin.
 set xtalk_rounds 2
 set xtalk_setup_margin 8
 set xtalk_hold_margin 3
 set xtalk_squeezed_hold 0
 set xtalk_squeezed_setup 30
+set xtalk_last_round 4
+set xtalk_glitch_bar 0.22
+set xtalk_glitch_um 20
+set xtalk_screen_libs_SS [list $platform_dir/lib/NLDM/fakeram7_64x256.lib]
+set xtalk_screen_libs_FF $xtalk_screen_libs_SS
+set xtalk_screen_rules {xtalk_clock=3 xtalk_quiet=3}
+set xtalk_screen_options {}
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
+for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     set spef [extract_layout $round]
     set before [cell_states]
     global_route -start_incremental
     read_spef $spef
     repair_design
+    read_windowed $spef $round
+    set over [screen_glitches $round $spef $xtalk_glitch_bar]
     if {$round <= $xtalk_rounds} {
-        read_windowed $spef $round
         space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
         repair_timing -setup -setup_margin $xtalk_setup_margin
         unset_dont_use $delay_cells
         repair_timing -hold -hold_margin $xtalk_hold_margin {*}$::step_options(xtalk_hold)
         set_dont_use $delay_cells
     }
+    cure_glitches $over $xtalk_glitch_um
     xtalk_rules
     foreach hook $::env(RULE_HOOKS) {
         source $hook

@@ -85,7 +85,7 @@ $(eval $(call top_step,8_cts,flow/top_cts.tcl flow/xtalk_rules.tcl $(TOP_TREE),$
 $(eval $(call top_step,9_route,flow/top_route.tcl flow/xtalk_rules.tcl $(TOP_TREE) $(TREE_HOOKS) $(ROUTED_HOOKS) $(RULE_HOOKS),$(TOP_DIR)/8_cts.odb $(LIBS_FF),\
   $(TOP_DIR)/9_route.guide))
 $(eval $(call top_step,9_xtalk,flow/top_xtalk.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py \
-  scripts/switching_windows.py $(TOP_TREE),$(TOP_DIR)/9_route.odb $(LIBS_FF)))
+  scripts/switching_windows.py scripts/xtalk_nets.tcl scripts/xtalk_screen.py $(TOP_TREE),$(TOP_DIR)/9_route.odb $(LIBS_FF) $(TILE_KINDS)))
 $(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_xtalk.odb $(LIBS_FF),\
   $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef))
 

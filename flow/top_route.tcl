@@ -19,6 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/xtalk_rules.tcl
 xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
 xtalk_repeaters $quiet_max_um
+xtalk_scan_enable_tree $scan_enable_max_um $scan_enable_min_um
 detailed_placement
 xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
 foreach hook $::env(RULE_HOOKS) {

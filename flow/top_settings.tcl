@@ -52,6 +52,10 @@ set quiet_min_um 15
 # Judged nets longer than this get repeaters before the global route, since
 # their own wire held the worst glitches of release 1.4 (46 to 111 um)
 set quiet_max_um 40
+# The scan enable class: eight-fold drivers from 10 um and repeaters every
+# 30 um of estimated wire (flow/xtalk_rules.tcl derives the bound)
+set scan_enable_max_um 30
+set scan_enable_min_um 10
 
 # power grid
 # The M5 straps are twice as far apart as in the tile, because over the SRAM stack

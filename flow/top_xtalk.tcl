@@ -94,15 +94,25 @@ proc late_branch_cell {pin} {
 # sign-off judges them (the hold cells of the round before can leave a slow
 # input), and then repairs setup and hold on its windowed copy. A repaired net
 # is timed on its estimate until the next extraction, so the next round takes
-# up what the estimate missed.
+# up what the estimate missed. Every round screens the judged nets for
+# glitches on its extraction, with the check's own screen, and cures those
+# over a bar 3 points under the check's; the last rounds only mend and cure,
+# until a round changes nothing.
 set xtalk_rounds 3
+set xtalk_last_round 5
 set xtalk_setup_margin 5
 set xtalk_hold_margin 3
 set xtalk_squeezed_hold 0
 set xtalk_squeezed_setup 30
+set xtalk_glitch_bar 0.22
+set xtalk_glitch_um 20
+set xtalk_screen_libs_SS [list $sram_lib $::env(TILE_LIB_SS)]
+set xtalk_screen_libs_FF [list $sram_lib $::env(TILE_LIB_FF)]
+set xtalk_screen_rules [list xtalk_clock=[string trimleft $clock_spacing *] xtalk_quiet=3]
+set xtalk_screen_options [list --tile-kinds $::env(TILE_KINDS)]
 set top_layer [lindex [split $signal_layers -] 1]
 set late_branch_above 8
-for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
+for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     set spef [extract_layout $round]
     set before [cell_states]
     global_route -start_incremental
@@ -111,17 +121,20 @@ for {set round 1} {$round <= $xtalk_rounds + 1} {incr round} {
         speed_late_branches SS $late_branch_above 2
     }
     repair_design
+    read_windowed $spef $round
+    set over [screen_glitches $round $spef $xtalk_glitch_bar]
     if {$round <= $xtalk_rounds} {
-        read_windowed $spef $round
         space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
         repair_timing -setup -setup_margin $xtalk_setup_margin {*}$::step_options(xtalk_setup)
         repair_hold $xtalk_hold_margin
     }
+    cure_glitches $over $xtalk_glitch_um
     # the nets that the repair adds take their rules before they are routed
     xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
     foreach hook $::env(RULE_HOOKS) {
         source $hook
     }
     if {![route_changed $before $round] && $round > $xtalk_rounds} break
+    if {$round == $xtalk_last_round} { puts "xtalk: the last round changed the layout, and no screen follows it" }
 }
 save_stage 9_xtalk

@@ -130,3 +130,76 @@ proc route_changed {before round} {
     return [llength $changed]
 }
 
+
+# Glitch screen of the judged nets on the round's extraction
+# The crosstalk check's own screen (scripts/xtalk_screen.py) runs on the
+# extraction with the round's windows, taken for both corners, and its net
+# tables come from the layout as it stands. The nets that it puts over BAR
+# are returned; a screen that cannot run stops the step.
+proc screen_glitches {round spef bar} {
+    set db $::xtalk_dir/9_xtalk_screen.odb
+    write_db $db
+    set windows $::xtalk_dir/9_xtalk_windows_$round.tsv
+    set tables {}
+    foreach corner {SS FF} {
+        set table $::xtalk_dir/9_xtalk_nets_${round}_$corner.tsv
+        set ::env(XT_LEVEL) $::xtalk_level
+        set ::env(XT_CORNER) $corner
+        set ::env(XT_DB) $db
+        set ::env(XT_SPEF) $spef
+        set ::env(XT_SDC) $::func_sdc
+        set ::env(XT_TABLE) $table
+        exec {*}$::env(LAYOUT_TOOL) scripts/xtalk_nets.tcl > $::xtalk_dir/logs/9_xtalk_nets_${round}_$corner.log 2>@1
+        lappend tables $table
+    }
+    set report $::xtalk_dir/reports/9_xtalk_${round}_screen.txt
+    set libs_ss [concat $::env(LIBS_SS) $::xtalk_screen_libs_SS]
+    set libs_ff [concat $::env(LIBS_FF) $::xtalk_screen_libs_FF]
+    # the screen exits 1 when a net is over the bar, and its report then holds OVER lines
+    catch {exec $::env(XT_PYTHON) scripts/xtalk_screen.py --level $::xtalk_level --spef $spef \
+        --table-ss [lindex $tables 0] --table-ff [lindex $tables 1] --libs-ss {*}$libs_ss --libs-ff {*}$libs_ff \
+        --windows func:SS:$windows func:FF:$windows --rule-spacing {*}$::xtalk_screen_rules \
+        {*}$::xtalk_screen_options --bar $bar --report $report} message
+    set over {}
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line {^FAIL \S+ (inputs|kinds|reset nets|coupling nodes|net table \S+|windows .*):} $text line]} {
+        error "glitch screen of round $round did not run: $line"
+    }
+    foreach {line name} [regexp -all -inline -line {^OVER \S+ [^:]+: (\S+) [0-9.]+%$} $text] {
+        lappend over $name
+    }
+    puts "xtalk round $round: [llength $over] judged nets over [expr {round($bar * 100)}]% in the screen ([file tail $report])"
+    return $over
+}
+
+# Cures of the nets over the bar: a buffer or inverter of less than
+# eight-fold drive takes the eight-fold cell of its kind, and the net gets
+# repeaters every MAX_UM of wire, with every other net held.
+proc cure_glitches {nets max_um} {
+    set block [ord::get_db_block]
+    set cured [dict create]
+    set stronger 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set cured $name 1
+        incr stronger [xtalk_strong_driver $net 4 8 0]
+    }
+    if {![dict size $cured]} { return 0 }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $cured [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set before [llength [$block getInsts]]
+    repair_design -max_wire_length $max_um
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "glitch cures: [dict size $cured] nets, $stronger drivers made eight-fold,\
+ [expr {[llength [$block getInsts]] - $before}] repeaters at $max_um um"
+    return [dict size $cured]
+}

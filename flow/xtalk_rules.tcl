@@ -60,22 +60,28 @@ proc xtalk_quiet_nets {} {
             }
         }
     }
-    # the reset registers of the top, and every net behind them through repeaters
+    # the reset port and the reset registers of the top, and every net behind
+    # them through repeaters, as the screen takes them
+    set seeds {}
+    set reset_port [$block findBTerm rst_n]
+    if {$reset_port ne "NULL" && [$reset_port getNet] ne "NULL"} { lappend seeds [$reset_port getNet] }
     foreach inst [$block getInsts] {
         if {![regexp {^u_enable_reset\.\w*_reset} [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set queue [list [$iterm getNet]]
-            while {[llength $queue]} {
-                set net [lindex $queue 0]
-                set queue [lrange $queue 1 end]
-                if {$net in $nets} continue
-                lappend nets $net
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
-                        foreach output [[$load getInst] getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                        }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend seeds [$iterm getNet] }
+        }
+    }
+    foreach seed $seeds {
+        set queue [list $seed]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net in $nets} continue
+            lappend nets $net
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+                    foreach output [[$load getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                     }
                 }
             }
@@ -295,6 +301,65 @@ proc xtalk_repeaters {max_um} {
         $net setDoNotTouch 0
     }
     puts "xtalk repeaters: [expr {[llength [$block getInsts]] - $before}] cells on [dict size $judged] judged nets, at most $max_um um of wire each"
+}
+
+# Scan enable as a net class of its own
+# scan_en is held in both modes, so switching windows relieve none of its
+# nets, and on release 1.5 eight of them were over the glitch bar: 41 to 70 um
+# of routed wire behind one- to four-fold repair buffers. On that layout the
+# screen's bound for these nets, (R_drv + R_wire / 2) C_a / t_a, came to
+# k L (R_drv + r L / 2) with r = 0.024 kohm and k = 0.0025 per kohm and um
+# (the 90th percentile of its 307 nets over 10 um), which keeps an
+# eight-fold driver (0.6 to 0.8 kohm) under 20% of VDD up to about 55 um of
+# routed wire. The class takes eight-fold drivers from MIN_UM and repeaters
+# every MAX_UM of estimated wire, before the global route, with every other
+# net held.
+proc xtalk_scan_enable_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match ICG* $master]} {
+            set pins {SE}
+        } elseif {$master eq "ttr_tile"} {
+            set pins {scan_en}
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $pins} {
+                lappend nets {*}[xtalk_nets_behind $iterm]
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+proc xtalk_scan_enable_tree {max_um min_um} {
+    set block [ord::get_db_block]
+    set class [dict create]
+    set stronger 0
+    foreach net [xtalk_scan_enable_nets] {
+        dict set class [$net getName] 1
+        incr stronger [xtalk_strong_driver $net 4 8 $min_um]
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $class [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set before [llength [$block getInsts]]
+    repair_design -max_wire_length $max_um
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set added [expr {[llength [$block getInsts]] - $before}]
+    # the new stages take the floor too
+    foreach net [xtalk_scan_enable_nets] {
+        if {![dict exists $class [$net getName]]} { incr stronger [xtalk_strong_driver $net 4 8 $min_um] }
+    }
+    puts "scan enable tree: [dict size $class] nets, $added repeaters at $max_um um, $stronger drivers made eight-fold"
 }
 
 # Hold under the crosstalk bound, as a scripted step on the routed layout

@@ -34,6 +34,7 @@ proc speed_late_branches {scene above passes} {
     set gate_cells [get_lib_cells {*/ICGx2_ASAP7_75t_* */ICGx3_ASAP7_75t_*}]
     unset_dont_use $gate_cells
     set swapped {}
+    set kept {}
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set middles [dict create]
         foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -54,10 +55,12 @@ proc speed_late_branches {scene above passes} {
         set count 0
         dict for {name cell} $cells {
             set master [get_property $cell ref_name]
-            if {![regexp {^(ICGx\d|BUFx\d+)_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour]} continue
-            set at [lsearch -exact $steps $drive]
-            if {$at < 0 || $at % 2} continue
-            set stronger [lindex $steps [expr {$at + 1}]]_$flavour
+            if {![regexp {^(ICGx\d|BUFx\d+)_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour]
+                || ![dict exists $steps $drive]} {
+                lappend kept "$name $master"
+                continue
+            }
+            set stronger [dict get $steps $drive]_$flavour
             replace_cell $cell $stronger
             lappend swapped "$name $master -> $stronger"
             incr count
@@ -67,6 +70,7 @@ proc speed_late_branches {scene above passes} {
     }
     set_dont_use $gate_cells
     foreach line $swapped { puts "late branches: $line" }
+    foreach line [lsort -unique $kept] { puts "late branches: $line has no stronger step" }
     return [llength $swapped]
 }
 

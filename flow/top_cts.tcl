@@ -94,6 +94,15 @@ clock_rule_wire_rc $clock_layers $clock_rule_resistance $clock_rule_capacitance
 estimate_parasitics -placement
 free_scan_enable_for_repair
 report_corners 8_cts_tree
+
+# Late branches take stronger gates or buffers before any repair, so that
+# hold and setup are repaired on the tree as it will stay
+set late_branch_above 8
+if {[speed_late_branches SS $late_branch_above 2]} {
+    xtalk_clock_rule $clock_spacing
+    estimate_parasitics -placement
+    report_corners 8_cts_late
+}
 pad_input_hold
 set cts_setup_margin 40
 set cts_hold_margin 8

@@ -60,6 +60,6 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     foreach hook $::env(RULE_HOOKS) {
         source $hook
     }
-    if {![route_changed $before $round] && $round > $xtalk_rounds} break
+    if {![route_changed $before $round]} break
 }
 save_stage 9_xtalk

@@ -61,7 +61,7 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     foreach hook $::env(RULE_HOOKS) {
         source $hook
     }
-    if {![route_changed $before $round] && $round > $xtalk_rounds} break
+    if {![route_changed $before $round]} break
     if {$round == $xtalk_last_round} { puts "xtalk: the last round changed the layout, and no screen follows it" }
 }
 save_stage 9_xtalk

@@ -161,6 +161,64 @@ proc eco_insert_before {load spare} {
 # type back after it. The router otherwise moves sound wires to give a
 # touched net the spacing of its non-default rule, which on release 1.4's top
 # rewired 145 nets around three. dont_touch on the nets does not stop it.
+#
+# The router keeps a rule's spacing only as a wish, and beside a FIXED wire
+# under a rule it gives a touched net no more than the LEF's spacing (DRT-9933):
+# on release 1.5 the rehearsals came inside the clock and scan enable rules
+# at 42 shapes in the tile and 31 at the top. So every shape of a fixed rule
+# net near the touched nets gets a blockage of its own size that asks for the
+# rule's spacing, and the touched nets are routed against those. The
+# blockages lie on their own wires, which the router counts as violations that
+# it cannot mend, so the route runs a second time once they are gone, for the
+# true count and the antenna cure.
+proc eco_rule_blockages {margin_um} {
+    set block [ord::get_db_block]
+    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+    set xl 1e12; set yl 1e12; set xh -1e12; set yh -1e12
+    foreach net $::eco_nets {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set xl [expr {min($xl, [$box xMin] - $margin)}]; set yl [expr {min($yl, [$box yMin] - $margin)}]
+            set xh [expr {max($xh, [$box xMax] + $margin)}]; set yh [expr {max($yh, [$box yMax] + $margin)}]
+        }
+    }
+
+    set blockages {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || $net in $::eco_nets || [$net getWire] eq "NULL"} continue
+        set box [[$net getWire] getBBox]
+        if {[$box xMax] < $xl || [$box xMin] > $xh || [$box yMax] < $yl || [$box yMin] > $yh} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            set rects {}
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach rect [$via getBoxes] {
+                    lappend rects [$rect getTechLayer] [expr {[$rect xMin] + $x}] [expr {[$rect yMin] + $y}] \
+                        [expr {[$rect xMax] + $x}] [expr {[$rect yMax] + $y}]
+                }
+            } else {
+                lappend rects [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+            foreach {layer x1 y1 x2 y2} $rects {
+                if {[$layer getType] ne "ROUTING" || $x2 < $xl || $x1 > $xh || $y2 < $yl || $y1 > $yh} continue
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule eq "NULL"} continue
+                set blockage [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+                $blockage setMinSpacing [$layer_rule getSpacing]
+                lappend blockages $blockage
+            }
+        }
+    }
+    puts "eco: [llength $blockages] blockages at the rules' spacing on fixed rule wires within $margin_um um of the touched cells"
+    return $blockages
+}
+
 proc eco_route {top_layer drc_report} {
     foreach net $::eco_nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -174,6 +232,9 @@ proc eco_route {top_layer drc_report} {
         $net setWireType FIXED
     }
     puts "eco: [expr {[llength $held] / 2}] routed nets held fixed for the route"
+    set blockages [eco_rule_blockages 2.0]
+    detailed_route -output_drc $drc_report -top_routing_layer $top_layer
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     detailed_route -output_drc $drc_report -top_routing_layer $top_layer
     foreach {net type} $held { $net setWireType $type }
 }

@@ -37,11 +37,27 @@ rule-spacing-top:
 	@mkdir -p $(RULE_SPACING_DIR)
 	$(call rule_spacing,ttr_top,$(RULE_SPACING_TOP_DEF),$(RULE_SPACING_TOP_LEFS),$(RULE_SPACING_DIR)/ttr_top)
 
+# $(call rule_spacing_base_selftest,REPORT,OUT)
+# The comparison with a base must pass REPORT on itself and fail it on a copy
+# of REPORT with one violating shape left out.
+define rule_spacing_base_selftest
+	{ $(PYTHON_EXE) scripts/rule_spacing_base.py $(1) $(1) > $(2)_same.log \
+	  || { echo "FAIL rule-spacing-selftest: the comparison with a base failed a report on itself"; false; }; } && \
+	$(PYTHON_EXE) scripts/rule_spacing_selftest.py drop $(1) $(2).txt && \
+	if $(PYTHON_EXE) scripts/rule_spacing_base.py $(2).txt $(1) > $(2).log; then \
+	  echo "FAIL rule-spacing-selftest: the comparison with a base passed a shape that the base lacks"; false; \
+	else \
+	  echo "PASS rule-spacing-selftest: the comparison with a base failed on the shape left out of it:"; \
+	  grep -h -A1 "^FAIL rule-spacing-base" $(2).log | sed 's/^/  /'; \
+	fi
+endef
+
 # The check seen to fail on bad copies of the tile's DEF: one rule net's wire
 # moved one pitch towards plain signal wires, which must fail that rule's
 # spacing item and leave every other item as the good DEF has it, a line that
 # the check cannot read, and a missing file. The last two must fail on inputs.
-# The good DEF's own verdicts are the reference, whichever they are.
+# The good DEF's own verdicts are the reference, whichever they are. The moved
+# wire's report then serves the comparison with a base.
 RULE_SPACING_SELFTEST_DIR = $(RULE_SPACING_DIR)/selftest
 rule-spacing-selftest:
 	@mkdir -p $(RULE_SPACING_SELFTEST_DIR)
@@ -58,6 +74,7 @@ rule-spacing-selftest:
 	else \
 	  $(PYTHON_EXE) scripts/rule_spacing_selftest.py judge $(RULE_SPACING_SELFTEST_DIR)/good.txt \
 	    $(RULE_SPACING_SELFTEST_DIR)/moved.txt $(RULE_SPACING_SELFTEST_DIR)/moved.expect || status=1; \
+	  $(call rule_spacing_base_selftest,$(RULE_SPACING_SELFTEST_DIR)/moved.txt,$(RULE_SPACING_SELFTEST_DIR)/dropped) || status=1; \
 	fi; \
 	for bad in garbled missing; do \
 	  if $(call rule_spacing,ttr_tile,$(RULE_SPACING_SELFTEST_DIR)/$$bad.def,$(RULE_SPACING_CELL_LEFS),$(RULE_SPACING_SELFTEST_DIR)/$$bad) \

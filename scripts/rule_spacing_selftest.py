@@ -4,6 +4,7 @@
     rule_spacing_selftest.py move DEF TECH_LEF OUT EXPECT LEF...   one rule net's wire moved next to a neighbour
     rule_spacing_selftest.py garble DEF OUT                        a line that the check cannot read
     rule_spacing_selftest.py judge GOOD_REPORT BAD_REPORT EXPECT   the bad report fails on the expected item alone
+    rule_spacing_selftest.py drop REPORT OUT                       a base report with one violating shape left out
 """
 
 import os
@@ -165,11 +166,27 @@ def judge(good, bad, expect):
     return 0
 
 
+def drop(report, out):
+    with open(report) as handle:
+        lines = handle.read().splitlines()
+    rows = [number for number, text in enumerate(lines) if re.match(r"^  \S+ \S+ \S+ \S+ \(", text)]
+    if not rows:
+        print("FAIL rule-spacing-selftest: %s lists no violating shape to leave out" % report)
+        return 1
+    print("rule-spacing-selftest: left out of %s: %s" % (out, lines[rows[0]].strip()))
+    del lines[rows[0]]
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 0
+
+
 def main():
     if len(sys.argv) >= 7 and sys.argv[1] == "move":
         return move(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], sys.argv[6:])
     if len(sys.argv) == 4 and sys.argv[1] == "garble":
         return garble(sys.argv[2], sys.argv[3])
+    if len(sys.argv) == 4 and sys.argv[1] == "drop":
+        return drop(sys.argv[2], sys.argv[3])
     if len(sys.argv) == 5 and sys.argv[1] == "judge":
         return judge(sys.argv[2], sys.argv[3], sys.argv[4])
     print(__doc__)

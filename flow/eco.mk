@@ -161,3 +161,25 @@ top-eco-xtalk:
 	  XTALK_TOP_DB=$(ECO_TOP_DIR)/10_final.odb XTALK_TOP_NETLIST=$(ECO_TOP_DIR)/10_final.v \
 	  XTALK_TOP_SPEF=$(BUILD)/signoff/ttr_top-eco-$(ECO)/parasitics/%.spef \
 	  HIER_TOP_NETLIST=$(ECO_TOP_DIR)/10_final.v
+
+# The rule spacing check on an ECO's DEF, judged on the base's reports of
+# make rule-spacing: a violating shape that the base's report lacks fails it.
+# A tile ECO is checked in its tile, a top ECO in its top.
+RULE_SPACING_BASE ?= $(RULE_SPACING_DIR)
+
+# $(call eco_rule_spacing,LEVEL,LEVEL_DIR,LEFS)
+define eco_rule_spacing
+	@mkdir -p $(2)/rule_spacing
+	$(call rule_spacing,$(1),$(2)/10_final.def,$(3),$(2)/rule_spacing/$(1)) || true
+	$(PYTHON_EXE) scripts/rule_spacing_base.py $(RULE_SPACING_BASE)/$(1).txt $(2)/rule_spacing/$(1).txt \
+	  | tee $(2)/rule_spacing/base.txt
+endef
+
+.PHONY: tile-eco-rule-spacing top-eco-rule-spacing
+tile-eco-rule-spacing:
+	$(call require_eco)
+	$(call eco_rule_spacing,ttr_tile,$(ECO_TILE_DIR),$(RULE_SPACING_CELL_LEFS))
+
+top-eco-rule-spacing:
+	$(call require_eco)
+	$(call eco_rule_spacing,ttr_top,$(ECO_TOP_DIR),$(RULE_SPACING_TOP_LEFS))

@@ -38,6 +38,13 @@ configurations, for example::
 (``make xtalk``) on the ECO's layout and on the extractions that its sign-off
 runs leave in ``build/signoff``.
 
+``make tile-eco-rule-spacing`` and ``make top-eco-rule-spacing`` run the rule
+spacing check on the ECO's own DEF (the tile's for a tile ECO, the top's for a
+top ECO) and judge it on the base's reports in ``build/checks/rule_spacing``,
+which ``make rule-spacing`` writes. Every violating shape must be one that the
+base's report lists for the same net and layer at the same place, so an ECO
+passes with the base's open items and fails on any shape of its own.
+
 The configurations include the level's limits and shared settings, so the
 limits and goals are those of the base layout. Their ``[frozen]`` table starts
 from the base's routed DEF and keeps ``base_layers``, ``pins`` and
@@ -71,6 +78,15 @@ Without that the router moves neighbouring wires to give a touched net the
 spacing of its routing rule (on release 1.4's top it rewired 145 nets around
 three). A new net that a spare drives takes the routing rule of the net it
 was cut from. The stage fails on any violation of the routing rules.
+
+The router does not keep a fixed wire's routing rule against the nets that it
+routes beside it. On release 1.5 the rehearsals' touched nets came inside the
+spacing of fixed clock and scan enable wires (42 shapes in the tile and 31 at
+the top). For the route, each shape of a fixed rule net within 2 um of the
+touched cells is therefore covered by a blockage that asks for its rule's
+spacing. The router counts those blockages against their own wires and
+rests, which the log shows as thousands of violations. A second route after
+the blockages are removed gives the true count and the antenna cure.
 
 A spare on a judged net (a clock, clock-gate enable, reset, scan enable or
 SRAM control net, see the Olivine-TTR plan, section "Crosstalk") must leave no net that

@@ -46,10 +46,26 @@ proc read_windowed {spef round} {
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        set nets [lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "-" : [$net getName]} }]
+        set nets [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net eq "NULL" ? "-" : "[[$iterm getMTerm] getName]:[$net getName]"}
+        }]
         dict set states [$inst getName] [list [[$inst getMaster] getName] $nets]
     }
     return $states
+}
+
+# The pins of each net, as instance/pin, from cell states
+proc net_pins {states} {
+    set pins [dict create]
+    dict for {inst state} $states {
+        foreach entry [lindex $state 1] {
+            if {$entry eq "-"} continue
+            set at [string first : $entry]
+            dict lappend pins [string range $entry $at+1 end] $inst/[string range $entry 0 $at-1]
+        }
+    }
+    return $pins
 }
 
 # Nets squeezed from both sides
@@ -115,18 +131,33 @@ proc route_changed {before round} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set ::xtalk_spaced [dict create]
+    # A ruled net whose pins stay the same keeps its wires, which the route
+    # mends where a resized cell moved a pin: routed anew in a crowded layout,
+    # such nets came out as taper (on release 1.5's top this step took the
+    # judged nets' spacing violations from 3,606 to 16,128).
+    set pins_before [net_pins $before]
+    set pins_after [net_pins $after]
+    set kept_wires 0
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
-            dict set rerouted [$net getName] 1
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            set name [$net getName]
+            dict set rerouted $name 1
+            if {[$net getWire] eq "NULL"} continue
+            if {[$net getNonDefaultRule] ne "NULL" && [dict exists $pins_before $name]
+                && [lsort [dict get $pins_before $name]] eq [lsort [dict get $pins_after $name]]} {
+                incr kept_wires
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
     detailed_route -output_drc $::xtalk_dir/reports/9_xtalk_${round}_drc.rpt -top_routing_layer $::top_layer
     puts "xtalk round $round: [llength $changed] cells added or changed\
- ([expr {[dict size $after] - [dict size $before]}] more in all), [dict size $rerouted] nets routed again"
+ ([expr {[dict size $after] - [dict size $before]}] more in all), [dict size $rerouted] nets routed again,\
+ $kept_wires of them ruled nets that kept their wires"
     return [llength $changed]
 }
 

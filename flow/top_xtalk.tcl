@@ -47,6 +47,7 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     set before [cell_states]
     global_route -start_incremental
     read_spef $spef
+    report_corners 9_xtalk_${round}_nominal
     repair_design
     read_windowed $spef $round
     set over [screen_glitches $round $spef $xtalk_glitch_bar]

@@ -55,6 +55,40 @@ proc cell_states {} {
     return $states
 }
 
+# What a round cost: its new cells by kind (the prefix of the name that the
+# repair gives them), the cells that it resized, and their area, into
+# reports/9_xtalk_rounds.txt
+proc round_cost {before after round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set kinds [dict create]
+    set resized 0
+    set area 0.0
+    dict for {name state} $after {
+        if {[dict exists $before $name]} {
+            set old [lindex [dict get $before $name] 0]
+            if {$old eq [lindex $state 0]} continue
+            incr resized
+            set previous [[ord::get_db] findMaster $old]
+            set area [expr {$area - [$previous getWidth] * [$previous getHeight] / double($dbu * $dbu)}]
+        } else {
+            regexp {^([a-z_]+?)_?\d*$} $name -> kind
+            if {![info exists kind] || $kind eq ""} { set kind other }
+            dict incr kinds $kind
+            unset kind
+        }
+        set master [[ord::get_db] findMaster [lindex $state 0]]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set added [join [lmap {kind count} [lsort -stride 2 -index 0 $kinds] { list $kind $count }] ", "]
+    set mode [expr {$round == 1 ? "w" : "a"}]
+    set report [open $::xtalk_dir/reports/9_xtalk_rounds.txt $mode]
+    if {$round == 1} { puts $report "# round, cells added by kind, cells resized, area added (um2)" }
+    puts $report [format "round %d: added %s; resized %d; area %+.2f" $round \
+        [expr {$added eq "" ? "none" : $added}] $resized $area]
+    close $report
+}
+
 # The pins of each net, as instance/pin, from cell states
 proc net_pins {states} {
     set pins [dict create]
@@ -153,6 +187,7 @@ proc route_changed {before round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    round_cost $before $after $round
     global_route -end_incremental
     detailed_route -output_drc $::xtalk_dir/reports/9_xtalk_${round}_drc.rpt -top_routing_layer $::top_layer
     puts "xtalk round $round: [llength $changed] cells added or changed\

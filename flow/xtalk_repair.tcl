@@ -269,3 +269,86 @@ proc cure_glitches {nets max_um} {
  [expr {[llength [$block getInsts]] - $before}] repeaters at $max_um um"
     return [dict size $cured]
 }
+
+# Rule spacing repair
+# The crosstalk check's rule spacing check (scripts/check_rule_spacing.py)
+# runs on the layout as it stands. A plain neighbour that comes closer than a
+# rule's spacing is routed again, and a ruled net that comes closer than its
+# spacing to another cell's pin is routed again itself. The router keeps a
+# rule's spacing only as a wish beside wires that stay (DRT-9933), so for
+# that route every shape of a ruled net within 2 um of a violation becomes a
+# blockage of its size that asks for the rule's spacing, and a second route
+# after the blockages are gone mends what they left.
+proc repair_rule_spacing {pass lefs} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set def $::xtalk_dir/9_xtalk_rules_$pass.def
+    set report $::xtalk_dir/reports/9_xtalk_rules_$pass.txt
+    write_def $def
+    catch {exec $::env(XT_PYTHON) scripts/check_rule_spacing.py --level $::xtalk_level --def $def \
+        --tech-lef $::env(TECH_LEF) --lef {*}$lefs --report $report} message
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^PASS \S+ inputs:} $text]} { error "rule spacing repair: the check did not read $def" }
+    set reroute [dict create]
+    set boxes {}
+    set margin [expr {round(2.0 * $dbu)}]
+    foreach line [split $text \n] {
+        if {![regexp {^\s+xtalk_\w+ (\S+) M\d+ \S+ \(([-0-9.]+), ([-0-9.]+)\) [0-9.]+ / [0-9.]+ \S+ (\S+)(.*)$} \
+                  $line -> ruled x y neighbour rest]} continue
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        lappend boxes [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+        set moved [expr {[string match "*(pin *" $rest] || [string match "*unconnected*" $rest] ? $ruled : $neighbour}]
+        set net [$block findNet [string map {\\ {}} $moved]]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+        dict set reroute [$net getName] $net
+    }
+    puts "rule spacing repair, pass $pass: [llength $boxes] violations, [dict size $reroute] nets routed again"
+    if {![dict size $reroute]} { return 0 }
+
+    set blockages {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [dict exists $reroute [$net getName]] || [$net getWire] eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            set x1 [$shape xMin]; set y1 [$shape yMin]; set x2 [$shape xMax]; set y2 [$shape yMax]
+            set near 0
+            foreach box $boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} { set near 1; break }
+            }
+            if {!$near} continue
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} continue
+            set blockage [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+            $blockage setMinSpacing [$layer_rule getSpacing]
+            lappend blockages $blockage
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $reroute {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::xtalk_dir/reports/9_xtalk_rules_${pass}_blocked_drc.rpt -top_routing_layer $::top_layer
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    detailed_route -output_drc $::xtalk_dir/reports/9_xtalk_rules_${pass}_drc.rpt -top_routing_layer $::top_layer
+    puts "rule spacing repair, pass $pass: [llength $blockages] blockages held the rules' spacing"
+    return [dict size $reroute]
+}

@@ -44,3 +44,13 @@ foreach net $untouched {
     $net setDoNotTouch 0
 }
 puts "noise cures on [dict size $judged] judged nets, [llength $untouched] others held"
+
+# laypnr's evening out of the routed tree on extracted wires
+# On release 1.5 the tree that was evened out on the global routes came out
+# with its top registers 46 ps apart at SS on the extracted wires, the two
+# latest branches 20 ps after the median, and that spread sets most of the
+# skew under switching windows. Rounds are judged by skew, and a round that
+# breaks a met check is not kept.
+repair_clock_tree -max_skew 15 -judge_by skew -rounds 2 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args {-droute_time_limit 600}

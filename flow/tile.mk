@@ -62,7 +62,7 @@ $(eval $(call tile_step,8_cts,flow/tile_cts.tcl flow/tile_corners.tcl flow/xtalk
 $(eval $(call tile_step,9_route,flow/tile_route.tcl flow/tile_corners.tcl flow/xtalk_rules.tcl $(RULE_HOOKS),$(TILE_DIR)/8_cts.odb $(LIBS_FF)))
 $(eval $(call tile_step,9_xtalk,flow/tile_xtalk.tcl flow/tile_corners.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl \
   flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py scripts/switching_windows.py \
-  scripts/xtalk_nets.tcl scripts/xtalk_screen.py scripts/check_rule_spacing.py,\
+  scripts/xtalk_nets.tcl scripts/xtalk_screen.py,\
   $(TILE_DIR)/9_route.odb $(LIBS_FF)))
 $(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TILE_DIR)/9_xtalk.odb $(LIBS_FF),\
   $(TILE_DIR)/10_final.v $(TILE_DIR)/10_final.spef))

@@ -63,9 +63,4 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     }
     if {![route_changed $before $round]} break
 }
-
-# Rule spacing
-for {set pass 1} {$pass <= 2} {incr pass} {
-    if {![repair_rule_spacing $pass $::env(CELL_LEFS)]} break
-}
 save_stage 9_xtalk

@@ -240,32 +240,76 @@ proc screen_glitches {round spef bar} {
     return $over
 }
 
-# Cures of the nets over the bar: a buffer or inverter of less than
-# eight-fold drive takes the eight-fold cell of its kind, and the net gets
-# repeaters every MAX_UM of wire, with every other net held.
+# Cures of the nets over the bar
+# A buffer or inverter of less than eight-fold drive takes the eight-fold cell
+# of its kind, and a net whose pins span more than MAX_UM (half the perimeter
+# of their box) hands its farther half of loads to a new eight-fold buffer at
+# their centre. In the first layout the design repair's repeaters
+# (repair_design -max_wire_length) reached one of eight such nets.
+set ::glitch_cure_index 0
 proc cure_glitches {nets max_um} {
     set block [ord::get_db_block]
-    set cured [dict create]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
     set stronger 0
+    set split 0
+    set cured 0
     foreach name $nets {
         set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        dict set cured $name 1
-        incr stronger [xtalk_strong_driver $net 4 8 0]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        incr cured
+        incr stronger [xtalk_strong_driver $net 6 8 0]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] < 1} continue
+        set driver_box [$driver getBBox]
+        set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+        set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        set xl $dx; set xh $dx; set yl $dy; set yh $dy
+        set by_distance {}
+        foreach load $loads {
+            set box [[$load getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set xl [expr {min($xl, $x)}]; set xh [expr {max($xh, $x)}]
+            set yl [expr {min($yl, $y)}]; set yh [expr {max($yh, $y)}]
+            lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+        }
+        if {($xh - $xl + $yh - $yl) <= $max_um * $dbu} continue
+        set far [lrange [lsort -real -index 0 $by_distance] [expr {[llength $by_distance] / 2}] end]
+        set cx 0; set cy 0
+        foreach entry $far {
+            set cx [expr {$cx + [lindex $entry 2]}]
+            set cy [expr {$cy + [lindex $entry 3]}]
+        }
+        set cx [expr {$cx / [llength $far]}]
+        set cy [expr {$cy / [llength $far]}]
+        # a single far load gets its buffer halfway
+        if {[llength $far] == 1} {
+            set cx [expr {($cx + $dx) / 2}]
+            set cy [expr {($cy + $dy) / 2}]
+        }
+        set index [incr ::glitch_cure_index]
+        set buffer [odb::dbInst_create $block $buffer_master glitch_buffer_$index]
+        set new_net [odb::dbNet_create $block glitch_net_$index]
+        foreach entry $far {
+            set load [lindex $entry 1]
+            set kept [[$load getInst] isDoNotTouch]
+            [$load getInst] setDoNotTouch 0
+            $load disconnect
+            $load connect $new_net
+            [$load getInst] setDoNotTouch $kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $buffer setPlacementStatus PLACED
+        incr split
     }
-    if {![dict size $cured]} { return 0 }
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [dict exists $cured [$net getName]] || [$net isDoNotTouch]} continue
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-    set before [llength [$block getInsts]]
-    repair_design -max_wire_length $max_um
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
-    puts "glitch cures: [dict size $cured] nets, $stronger drivers made eight-fold,\
- [expr {[llength [$block getInsts]] - $before}] repeaters at $max_um um"
-    return [dict size $cured]
+    global_connect
+    puts "glitch cures: $cured nets, $stronger drivers made eight-fold, $split split with an eight-fold buffer"
+    return $cured
 }

@@ -33,6 +33,9 @@ set xtalk_hold_margin 3
 set xtalk_squeezed_hold 0
 set xtalk_squeezed_setup 30
 set xtalk_last_round 4
+# the tile, where keeping ruled wires gained nothing (17 and 25 violations
+# against 14 and 24), routes them anew
+set xtalk_keep_ruled_wires 0
 set xtalk_glitch_bar 0.22
 set xtalk_glitch_um 20
 set xtalk_screen_libs_SS [list $platform_dir/lib/NLDM/fakeram7_64x256.lib]

@@ -35,6 +35,7 @@ set xtalk_setup_margin 5
 set xtalk_hold_margin 3
 set xtalk_squeezed_hold 0
 set xtalk_squeezed_setup 30
+set xtalk_keep_ruled_wires 1
 set xtalk_glitch_bar 0.22
 set xtalk_glitch_um 20
 set xtalk_screen_libs_SS [list $sram_lib $::env(TILE_LIB_SS)]

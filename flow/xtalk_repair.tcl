@@ -165,10 +165,11 @@ proc route_changed {before round} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set ::xtalk_spaced [dict create]
-    # A ruled net whose pins stay the same keeps its wires, which the route
-    # mends where a resized cell moved a pin: routed anew in a crowded layout,
-    # such nets came out as taper (on release 1.5's top this step took the
-    # judged nets' spacing violations from 3,606 to 16,128).
+    # With xtalk_keep_ruled_wires, a ruled net whose pins stay the same keeps
+    # its wires, which the route mends where a resized cell moved a pin:
+    # routed anew in a crowded layout, such nets came out as taper (on release
+    # 1.5's top this step took the judged nets' spacing violations from 3,606
+    # to 16,128).
     set pins_before [net_pins $before]
     set pins_after [net_pins $after]
     set kept_wires 0
@@ -179,7 +180,7 @@ proc route_changed {before round} {
             set name [$net getName]
             dict set rerouted $name 1
             if {[$net getWire] eq "NULL"} continue
-            if {[$net getNonDefaultRule] ne "NULL" && [dict exists $pins_before $name]
+            if {$::xtalk_keep_ruled_wires && [$net getNonDefaultRule] ne "NULL" && [dict exists $pins_before $name]
                 && [lsort [dict get $pins_before $name]] eq [lsort [dict get $pins_after $name]]} {
                 incr kept_wires
                 continue

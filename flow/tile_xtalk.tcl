@@ -33,8 +33,8 @@ set xtalk_hold_margin 3
 set xtalk_squeezed_hold 0
 set xtalk_squeezed_setup 30
 set xtalk_last_round 4
-# the tile, where keeping ruled wires gained nothing (17 and 25 violations
-# against 14 and 24), routes them anew
+# Ruled nets are routed anew here: keeping their wires gained the tile nothing
+# (17 and 25 rule spacing violations against 14 and 24).
 set xtalk_keep_ruled_wires 0
 set xtalk_glitch_bar 0.22
 set xtalk_glitch_um 20

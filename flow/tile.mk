@@ -64,8 +64,8 @@ $(eval $(call tile_step,9_xtalk,flow/tile_xtalk.tcl flow/tile_corners.tcl flow/x
   flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py scripts/switching_windows.py \
   scripts/xtalk_nets.tcl scripts/xtalk_screen.py,\
   $(TILE_DIR)/9_route.odb $(LIBS_FF)))
-$(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TILE_DIR)/9_xtalk.odb $(LIBS_FF),\
-  $(TILE_DIR)/10_final.v $(TILE_DIR)/10_final.spef))
+$(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl scripts/xtalk_windows.tcl,$(TILE_DIR)/9_xtalk.odb $(LIBS_FF),\
+  $(TILE_DIR)/10_final.v $(TILE_DIR)/10_final.spef $(TILE_DIR)/10_final_windows.tsv))
 
 # Kinds of the tile's port nets, for the top's glitch screen in its crosstalk
 # step: the screen of the routed tile on its own extraction, which exits 1
@@ -73,7 +73,8 @@ $(eval $(call tile_step,10_final,flow/tile_finish.tcl flow/tile_corners.tcl,$(TI
 TILE_KINDS = $(TILE_DIR)/views/ttr_tile_kinds.txt
 export TILE_KINDS
 
-$(TILE_KINDS): $(TILE_DIR)/10_final.odb $(TILE_DIR)/10_final.spef scripts/xtalk_nets.tcl scripts/xtalk_screen.py
+$(TILE_KINDS): $(TILE_DIR)/10_final.odb $(TILE_DIR)/10_final.spef $(TILE_DIR)/10_final_windows.tsv \
+  scripts/xtalk_nets.tcl scripts/xtalk_screen.py
 	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/reports
 	rm -f $@
 	for corner in SS FF; do \
@@ -85,6 +86,7 @@ $(TILE_KINDS): $(TILE_DIR)/10_final.odb $(TILE_DIR)/10_final.spef scripts/xtalk_
 	  --table-ss $(TILE_DIR)/reports/kinds_nets_SS.tsv --table-ff $(TILE_DIR)/reports/kinds_nets_FF.tsv \
 	  --libs-ss $(LIBS_SS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	  --libs-ff $(LIBS_FF) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	  --windows func:SS:$(TILE_DIR)/10_final_windows.tsv func:FF:$(TILE_DIR)/10_final_windows.tsv \
 	  --write-kinds $@ --report $(TILE_DIR)/reports/kinds_screen.txt > /dev/null
 	@test -s $@ || { echo "FAIL: no port kinds in $@"; exit 1; }
 

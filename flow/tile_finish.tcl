@@ -41,3 +41,8 @@ set ::clock_tree_built 1
 constrain $func_sdc
 set_propagated_clock [all_clocks]
 report_corners 10_final
+
+# Switching windows on these wires, which the screen that writes the tile's
+# port kinds for the top needs as input
+source scripts/xtalk_windows.tcl
+xtalk_write_windows $tile_dir/10_final_windows.tsv tile [get_property [get_clocks clk] period]

@@ -51,15 +51,14 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     report_corners 9_xtalk_${round}_nominal
     repair_design
     read_windowed $spef $round
-    set over [screen_glitches $round $spef $xtalk_glitch_bar]
-    if {$round <= $xtalk_rounds} {
+    set cured [cure_glitches [screen_glitches $round $spef $xtalk_glitch_bar] $xtalk_glitch_um]
+    if {$round <= $xtalk_rounds || $cured} {
         space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
         repair_timing -setup -setup_margin $xtalk_setup_margin
         unset_dont_use $delay_cells
         repair_timing -hold -hold_margin $xtalk_hold_margin {*}$::step_options(xtalk_hold)
         set_dont_use $delay_cells
     }
-    cure_glitches $over $xtalk_glitch_um
     xtalk_rules
     foreach hook $::env(RULE_HOOKS) {
         source $hook

@@ -27,8 +27,9 @@ pad_input_hold
 # is timed on its estimate until the next extraction, so the next round takes
 # up what the estimate missed. Every round screens the judged nets for
 # glitches on its extraction, with the check's own screen, and cures those
-# over a bar 3 points under the check's; the last rounds only mend and cure,
-# until a round changes nothing.
+# over a bar 3 points under the check's ahead of the timing repair, so that
+# the repair sees the cures' cells. The last rounds only mend slew, and
+# repair timing again only where they cure, until a round changes nothing.
 set xtalk_rounds 3
 set xtalk_last_round 5
 set xtalk_setup_margin 5
@@ -51,13 +52,12 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
     report_corners 9_xtalk_${round}_nominal
     repair_design
     read_windowed $spef $round
-    set over [screen_glitches $round $spef $xtalk_glitch_bar]
-    if {$round <= $xtalk_rounds} {
+    set cured [cure_glitches [screen_glitches $round $spef $xtalk_glitch_bar] $xtalk_glitch_um]
+    if {$round <= $xtalk_rounds || $cured} {
         space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
         repair_timing -setup -setup_margin $xtalk_setup_margin {*}$::step_options(xtalk_setup)
         repair_hold $xtalk_hold_margin
     }
-    cure_glitches $over $xtalk_glitch_um
     # the nets that the repair adds take their rules before they are routed
     xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
     foreach hook $::env(RULE_HOOKS) {

@@ -207,6 +207,16 @@ proc screen_glitches {round spef bar} {
     set db $::xtalk_dir/9_xtalk_screen.odb
     write_db $db
     set windows $::xtalk_dir/9_xtalk_windows_$round.tsv
+    # The step's windows span both corners at once, so a judged net that the
+    # check, a corner at a time, holds between its windows looked busy all
+    # period here and escaped (on the second full run a reset net read 0%
+    # here and 31.1% in the check). The screen holds the judged nets at every
+    # instant instead, as the check holds scan enable; as neighbours they
+    # keep their windows.
+    set held $::xtalk_dir/9_xtalk_held_$round.txt
+    set handle [open $held w]
+    foreach net [xtalk_quiet_nets] { puts $handle [$net getName] }
+    close $handle
     set tables {}
     foreach corner {SS FF} {
         set table $::xtalk_dir/9_xtalk_nets_${round}_$corner.tsv
@@ -225,7 +235,7 @@ proc screen_glitches {round spef bar} {
     # the screen exits 1 when a net is over the bar, and its report then holds OVER lines
     catch {exec $::env(XT_PYTHON) scripts/xtalk_screen.py --level $::xtalk_level --spef $spef \
         --table-ss [lindex $tables 0] --table-ff [lindex $tables 1] --libs-ss {*}$libs_ss --libs-ff {*}$libs_ff \
-        --windows func:SS:$windows func:FF:$windows --rule-spacing {*}$::xtalk_screen_rules \
+        --windows func:SS:$windows func:FF:$windows --held $held --rule-spacing {*}$::xtalk_screen_rules \
         {*}$::xtalk_screen_options --bar $bar --report $report} message
     set over {}
     set handle [open $report]

@@ -55,6 +55,7 @@ class Windows:
         self.level = None
         self.status = {}
         self.intervals = {}
+        self.held = set()
         raw = {}
         try:
             handle = open(path)
@@ -116,9 +117,10 @@ class Windows:
 
     def quiet(self, name):
         """Intervals in which the net holds its value, as closed [start, end].
-        A net without an arrival is taken to be held at any time as well."""
+        A net without an arrival is taken to be held at any time as well, and
+        so is a net named in held."""
         busy = self.intervals[name]
-        if self.status[name] != "window":
+        if self.status[name] != "window" or name in self.held:
             return [(0.0, self.period)]
         gaps = []
         here = 0.0

@@ -628,6 +628,8 @@ def main():
     parser.add_argument("--rule-spacing", nargs="*", default=["xtalk_clock=3", "xtalk_quiet=3", "CTS_NDR_0=2"],
                         metavar="RULE=TIMES", help="spacing of each non-default rule, in times the layer's")
     parser.add_argument("--write-candidates", help="for the selftest: held nets under the bar that one neighbour moved onto their edge would put over it")
+    parser.add_argument("--held", help="file of nets, one a line, held at every instant as victims"
+                        " whatever their windows (for a layout step's screen)")
     parser.add_argument("--bar", type=float, default=0.25, help="glitch bar as a share of VDD")
     parser.add_argument("--report", required=True)
     parser.add_argument("--list", type=int, default=15)
@@ -675,6 +677,14 @@ def main():
                 raise InputError(str(error))
         if {corner for _, corner in windows} != {"SS", "FF"}:
             raise InputError("windows for both SS and FF are needed, given %s" % ", ".join(args.windows or ["none"]))
+        if args.held:
+            try:
+                with open(args.held) as handle:
+                    held = {line.strip() for line in handle if line.strip()}
+            except OSError as error:
+                raise InputError("held nets %s not read: %s" % (args.held, error))
+            for window in windows.values():
+                window.held = held
     except InputError as error:
         note("FAIL %s inputs: %s" % (args.level, error))
         write(args.report, lines, False)

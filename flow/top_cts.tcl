@@ -80,9 +80,9 @@ estimate_parasitics -placement
 # on that rule's wire values.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -apply_ndr none {*}$::step_options(clock_tree)
-xtalk_clock_rule $clock_spacing
+xtalk_clock_rule $clock_spacing *1 $clock_leaf_spacing
 repair_clock_nets
-xtalk_clock_rule $clock_spacing
+xtalk_clock_rule $clock_spacing *1 $clock_leaf_spacing
 
 # Repair
 # From here on the port budgets follow the tree. Setup binds at SS and hold at
@@ -99,7 +99,7 @@ report_corners 8_cts_tree
 # hold and setup are repaired on the tree as it will stay
 set late_branch_above 8
 if {[speed_late_branches SS $late_branch_above 2]} {
-    xtalk_clock_rule $clock_spacing
+    xtalk_clock_rule $clock_spacing *1 $clock_leaf_spacing
     estimate_parasitics -placement
     report_corners 8_cts_late
 }
@@ -111,7 +111,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $cts_hold_margin
 detailed_placement
 check_placement
-xtalk_clock_rule $clock_spacing
+xtalk_clock_rule $clock_spacing *1 $clock_leaf_spacing
 
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement

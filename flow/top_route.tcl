@@ -17,11 +17,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # repeaters on the long ones (flow/xtalk_rules.tcl, settings in
 # flow/top_settings.tcl)
 source flow/xtalk_rules.tcl
-xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um $clock_leaf_spacing
 xtalk_repeaters $quiet_max_um
 xtalk_scan_enable_tree $scan_enable_max_um $scan_enable_min_um
 detailed_placement
-xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um $clock_leaf_spacing
 foreach hook $::env(RULE_HOOKS) {
     source $hook
 }
@@ -37,7 +37,7 @@ foreach hook $::env(TREE_HOOKS) {
     source $hook
 }
 # the tree's repair adds clock nets, which take the clock's rule too
-xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um $clock_leaf_spacing
 foreach hook $::env(RULE_HOOKS) {
     source $hook
 }

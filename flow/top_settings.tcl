@@ -48,6 +48,9 @@ set power_layers {M8 M9}
 # times, and their one- and two-fold drivers take four-fold cells from 15 um
 # on, which reaches the short SRAM control nets behind the weakest gates.
 set clock_spacing *5
+# The nets that clock flops alone keep three times the spacing
+# (flow/xtalk_rules.tcl, xtalk_clock_rule)
+set clock_leaf_spacing *3
 set quiet_min_um 15
 # Judged nets longer than this get repeaters before the global route, since
 # their own wire held the worst glitches of release 1.4 (46 to 111 um)

@@ -41,7 +41,8 @@ set xtalk_glitch_bar 0.22
 set xtalk_glitch_um 20
 set xtalk_screen_libs_SS [list $sram_lib $::env(TILE_LIB_SS)]
 set xtalk_screen_libs_FF [list $sram_lib $::env(TILE_LIB_FF)]
-set xtalk_screen_rules [list xtalk_clock=[string trimleft $clock_spacing *] xtalk_quiet=3]
+set xtalk_screen_rules [list xtalk_clock=[string trimleft $clock_spacing *] \
+    xtalk_clock_leaf=[string trimleft $clock_leaf_spacing *] xtalk_quiet=3]
 set xtalk_screen_options [list --tile-kinds $::env(TILE_KINDS)]
 set top_layer [lindex [split $signal_layers -] 1]
 for {set round 1} {$round <= $xtalk_last_round} {incr round} {
@@ -59,7 +60,7 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
         repair_hold $xtalk_hold_margin
     }
     # the nets that the repair adds take their rules before they are routed
-    xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um
+    xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um $clock_leaf_spacing
     foreach hook $::env(RULE_HOOKS) {
         source $hook
     }

@@ -130,7 +130,7 @@ endef
 # Spacing of each level's rules, in times the layer's (flow/tile_route.tcl,
 # flow/top_settings.tcl), for the census's count of the tracks they take
 XTALK_RULE_SPACING_tile = xtalk_clock=3 xtalk_quiet=3
-XTALK_RULE_SPACING_top = xtalk_clock=5 xtalk_quiet=3
+XTALK_RULE_SPACING_top = xtalk_clock=5 xtalk_clock_leaf=3 xtalk_quiet=3
 
 xtalk-screen:
 	@mkdir -p $(XTALK_DIR)/reports $(XTALK_DIR)/logs $(XTALK_DIR)/tables

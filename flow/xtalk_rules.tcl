@@ -123,27 +123,53 @@ proc xtalk_strong_driver {net {weakest 2} {drive_to 4} {min_um 30}} {
 # Clock rule
 # Every clock net takes xtalk_clock, and a rule that the tree builder laid is
 # replaced. The clock steps call this right after the tree is built and again
-# after each step that can add clock nets.
-proc xtalk_clock_rule {{spacing *3} {width *1}} {
+# after each step that can add clock nets. With LEAF_SPACING, the nets that
+# clock flops alone take xtalk_clock_leaf at that spacing instead: on release
+# 1.5's top the leaves carried 894 of the clock rule's 1,144 spacing
+# violations, and the global route gave up the rule on leaf nets under
+# congestion, while their coupling cost the skew pair under a picosecond a
+# stage against 1.5 to 3.4 ps on the trunks and gates.
+proc xtalk_clock_leaf {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+        incr sinks
+    }
+    return [expr {$sinks > 0}]
+}
+
+proc xtalk_clock_rule {{spacing *3} {width *1} {leaf_spacing ""}} {
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule xtalk_clock] eq "NULL"} {
         create_ndr -name xtalk_clock -spacing $spacing -width $width
     }
     set rule [$block findNonDefaultRule xtalk_clock]
-    assign_ndr -ndr xtalk_clock -all_clocks
+    set leaf_rule $rule
+    if {$leaf_spacing ne ""} {
+        if {[$block findNonDefaultRule xtalk_clock_leaf] eq "NULL"} {
+            create_ndr -name xtalk_clock_leaf -spacing $leaf_spacing -width $width
+        }
+        set leaf_rule [$block findNonDefaultRule xtalk_clock_leaf]
+    } else {
+        assign_ndr -ndr xtalk_clock -all_clocks
+    }
     set clocks 0
-    set added 0
-    set replaced 0
+    set leaves 0
+    set changed 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         incr clocks
+        set want [expr {$leaf_spacing ne "" && [xtalk_clock_leaf $net] ? $leaf_rule : $rule}]
+        if {$want eq $leaf_rule && $leaf_spacing ne ""} { incr leaves }
         set old [$net getNonDefaultRule]
-        if {$old ne "NULL" && [$old getName] eq "xtalk_clock"} continue
-        if {$old eq "NULL"} { incr added } else { incr replaced }
-        $net setNonDefaultRule $rule
+        if {$old ne "NULL" && [$old getName] eq [$want getName]} continue
+        incr changed
+        $net setNonDefaultRule $want
     }
     if {!$clocks} { error "xtalk rules: no clock net in the design" }
-    puts "xtalk clock rule: $clocks clock nets at $spacing the spacing and $width the width, $added without the rule before and $replaced under another rule"
+    puts "xtalk clock rule: $clocks clock nets at $spacing the spacing and $width the width,\
+ [expr {$leaf_spacing eq "" ? "no leaf rule" : "$leaves leaves at $leaf_spacing"}], $changed given their rule now"
 }
 
 # Estimates of the clock wires under the rule
@@ -170,10 +196,10 @@ proc clock_rule_wire_rc {layers resistance capacitance} {
 # Rules of a level: CLOCK_SPACING (or none) and CLOCK_WIDTH for every clock
 # net, QUIET_SPACING and QUIET_WIDTH for the judged nets, and the drive of
 # their weak drivers (xtalk_strong_driver: WEAKEST, DRIVE_TO, MIN_UM)
-proc xtalk_rules {{clock_spacing *3} {clock_width *1} {quiet_spacing *3} {quiet_width *1} {weakest 2} {drive_to 4} {min_um 30}} {
+proc xtalk_rules {{clock_spacing *3} {clock_width *1} {quiet_spacing *3} {quiet_width *1} {weakest 2} {drive_to 4} {min_um 30} {leaf_spacing ""}} {
     set block [ord::get_db_block]
     if {$clock_spacing ne "none"} {
-        xtalk_clock_rule $clock_spacing $clock_width
+        xtalk_clock_rule $clock_spacing $clock_width $leaf_spacing
     }
     if {[$block findNonDefaultRule xtalk_quiet] eq "NULL"} {
         create_ndr -name xtalk_quiet -spacing $quiet_spacing -width $quiet_width
@@ -211,13 +237,14 @@ proc xtalk_rules_after_repair {label drc_report top_layer {weakest 2} {drive_to 
     }
     global_route -start_incremental
 
+    set leaf_rule [$block findNonDefaultRule xtalk_clock_leaf]
     set reroute [dict create]
     set clocks 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "xtalk_clock"} continue
-        $net setNonDefaultRule $clock_rule
+        if {$rule ne "NULL" && [$rule getName] in {xtalk_clock xtalk_clock_leaf}} continue
+        $net setNonDefaultRule [expr {$leaf_rule ne "NULL" && [xtalk_clock_leaf $net] ? $leaf_rule : $clock_rule}]
         dict set reroute [$net getName] $net
         incr clocks
     }

@@ -619,14 +619,14 @@ def main():
     note()
 
     clock_names = {layout.names[net] for net in clock}
-    ruled = {layout.names[net] for net, rule in layout.net_rule.items() if rule in ("xtalk_clock", "CTS_NDR_0")}
+    ruled = {layout.names[net] for net, rule in layout.net_rule.items() if rule in ("xtalk_clock", "xtalk_clock_leaf", "CTS_NDR_0")}
     missing = sorted(name for name in clock_names if name not in coupling)
     verdict(unresolved == 0, "coupling nodes", "%d coupling capacitances whose far node names no net" % unresolved)
     verdict(bool(clock) and not missing, "clock nets",
             "%d nets marked USE CLOCK in the layout, %d of them not in the SPEF%s" % (
                 len(clock), len(missing), (", first " + ", ".join(missing[:3])) if missing else ""))
     verdict(ruled <= clock_names, "clock rules",
-            "%d nets under xtalk_clock or CTS_NDR_0, %d of them not marked USE CLOCK" % (len(ruled), len(ruled - clock_names)))
+            "%d nets under xtalk_clock, xtalk_clock_leaf or CTS_NDR_0, %d of them not marked USE CLOCK" % (len(ruled), len(ruled - clock_names)))
 
     # Clock nets
     rows = []

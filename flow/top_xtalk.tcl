@@ -58,6 +58,9 @@ for {set round 1} {$round <= $xtalk_last_round} {incr round} {
         space_squeezed $xtalk_squeezed_hold $xtalk_squeezed_setup
         repair_timing -setup -setup_margin $xtalk_setup_margin {*}$::step_options(xtalk_setup)
         repair_hold $xtalk_hold_margin
+        # the judged nets that the repair made take the cures' drive and span
+        # before they are routed, since the screen sees them a round later
+        cure_glitches [new_judged_nets $before] $xtalk_glitch_um
     }
     # the nets that the repair adds take their rules before they are routed
     xtalk_rules $clock_spacing *1 *3 *1 2 4 $quiet_min_um $clock_leaf_spacing

@@ -247,6 +247,17 @@ proc screen_glitches {round spef bar} {
 # of their box) hands its farther half of loads to a new eight-fold buffer at
 # their centre. In the first layout the design repair's repeaters
 # (repair_design -max_wire_length) reached one of eight such nets.
+# Judged nets that a round's repair made: names that the cell states before
+# it do not hold
+proc new_judged_nets {before} {
+    set known [net_pins $before]
+    set found {}
+    foreach net [xtalk_quiet_nets] {
+        if {![dict exists $known [$net getName]]} { lappend found [$net getName] }
+    }
+    return $found
+}
+
 set ::glitch_cure_index 0
 proc cure_glitches {nets max_um} {
     set block [ord::get_db_block]

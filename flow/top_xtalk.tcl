@@ -30,8 +30,12 @@ pad_input_hold
 # over a bar 3 points under the check's ahead of the timing repair, so that
 # the repair sees the cures' cells. The last rounds only mend slew, and
 # repair timing again only where they cure, until a round changes nothing.
+# With five rounds in all, the last one's cures and repair were routed after
+# the last look: the check then read the top 3.1 ps short of setup and 7.2 ps
+# short of hold under windows, where that round's extraction had read +4.6
+# and +0.7 ps.
 set xtalk_rounds 3
-set xtalk_last_round 5
+set xtalk_last_round 7
 set xtalk_setup_margin 5
 set xtalk_hold_margin 3
 set xtalk_squeezed_hold 0

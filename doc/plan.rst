@@ -377,19 +377,37 @@ wire's resistance and capacitance, fitted to release 1.4's sign-off
 extraction of the clock nets under the rule (``make clock-rule-rc``). The
 tile's clock nets keep three times the spacing and the top's five times, two
 free tracks to either side, since five sixths of the top's clock coupling
-come from neighbours on the same layer. The judged nets keep three times the
-spacing on the clock layers (M4 and up), their one- and two-fold drivers are
-made four-fold, and at the top the judged nets longer than 40 um get
-repeaters before the global route. Every net that a later repair adds or
-rebuffers takes its rule and driver floor before it is routed. After the
-top's route a further step extracts the layout with sign-off's own
-extraction (the layout tool's keeps under half of the coupling), takes the
-switching windows as the check does, and in three rounds repairs slew on the
-extraction as it is, then setup and hold on the windowed copy under the
-bound's factors, routing only what it changed. Where an end misses hold
-under windows with less than 30 ps of setup under windows to give, delay
-cells cannot mend it, so the data nets of its worst hold path take the
-judged nets' spacing and are routed again.
+come from neighbours on the same layer. Right after the top's tree, the
+clock cell above each register that ends more than 8 ps after the median
+(its clock gate, else its buffer) takes the next drive of its kind. The
+judged nets keep three times the spacing on the clock layers (M4 and up),
+their one- and two-fold drivers are made four-fold, and at the top the
+judged nets longer than 40 um get repeaters before the global route. Scan
+enable, which is held in both modes and so gains nothing from windows, is a
+class of its own there: eight-fold drivers from 10 um and repeaters every
+30 um, a bound taken from the glitch formula above (on release 1.5 the
+screen's estimate for these nets came to k L (R_drv + r L / 2), with
+r = 0.024 kohm and k = 0.0025 per kohm and um, which keeps an eight-fold
+driver under 20% up to about 55 um of routed wire). The reset port's tree is
+judged as the reset registers' outputs are. Every net that a later repair
+adds or rebuffers takes its rule and driver floor before it is routed.
+
+After each level's route a further step extracts the layout with
+sign-off's own extraction (the layout tool's keeps under half of the
+coupling), takes the switching windows as the check does, and repairs in
+rounds: slew on the extraction as it is, then the glitch screen of the
+check on that extraction, with every judged net held at every instant
+(the step's windows span both corners at once), whose nets over 22% get an
+eight-fold driver and, where their pins span over 20 um, the farther half of
+their loads behind a new eight-fold buffer; then setup and hold on the
+windowed copy under the bound's factors, routing only what it changed. Where
+an end misses hold under windows with less than 30 ps of setup under windows
+to give, delay cells cannot mend it, so the data nets of its worst hold path
+take the judged nets' spacing and are routed again. The top runs three such
+rounds and then rounds that only mend slew and cure, repairing timing again
+where they cure, up to seven in all and until one changes nothing; the tile
+runs two. Each round's cost (cells by kind, resized cells, area) is written
+to ``reports/9_xtalk_rounds.txt``.
 
 What the hierarchical extraction leaves out:
 

@@ -28,6 +28,7 @@ help:
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
 	@echo "make xtalk          crosstalk bound, skew under it, glitch screen and census (after sign-off)"
 	@echo "make rule-spacing   spacing of the nets under a non-default rule on both routed layouts"
+	@echo "make xtalk-stages   stage by stage arrivals and coupling of the pins in STAGE_SINKS and STAGE_ENDS"
 	@echo "make tile-eco-rule-spacing ECO=NAME, make top-eco-rule-spacing ECO=NAME"
 	@echo "                    rule spacing of an ECO's layout, failing on shapes that the base lacks"
 	@echo "make test           the CI checks"

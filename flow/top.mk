@@ -86,7 +86,9 @@ $(eval $(call top_step,9_route,flow/top_route.tcl flow/xtalk_rules.tcl $(TOP_TRE
   $(TOP_DIR)/9_route.guide))
 $(eval $(call top_step,9_xtalk,flow/top_xtalk.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl flow/xtalk_rules.tcl $(RULE_HOOKS) scripts/xtalk_windows.tcl scripts/xtalk_windowed_spef.py \
   scripts/switching_windows.py scripts/xtalk_nets.tcl scripts/xtalk_screen.py $(TOP_TREE),$(TOP_DIR)/9_route.odb $(LIBS_FF) $(TILE_KINDS)))
-$(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_xtalk.odb $(LIBS_FF),\
+$(eval $(call top_step,9_close,flow/top_close.tcl flow/xtalk_repair.tcl flow/coupled_extraction.tcl flow/xtalk_rules.tcl $(RULE_HOOKS) \
+  $(TOP_TREE),$(TOP_DIR)/9_xtalk.odb $(LIBS_FF)))
+$(eval $(call top_step,10_final,flow/top_finish.tcl $(TOP_TREE) $(FINISH_HOOKS),$(TOP_DIR)/9_close.odb $(LIBS_FF),\
   $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef))
 
 top-cts: $(TOP_DIR)/8_cts.odb

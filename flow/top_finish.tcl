@@ -5,7 +5,7 @@ set corners {SS FF}
 source flow/top_setup.tcl
 source flow/top_clock.tcl
 
-open_stage 9_xtalk
+open_stage 9_close
 report_cell_counts 10_final
 
 # Last router markers

@@ -937,6 +937,94 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `release-1.5`_
+   * - xtalk-c0t
+     - ttr_tile
+     - 9308a43
+     - the tile's repair under windows after its route: setup under windows -0.6 to +31.0 ps, hold +7.3 ps, sign-off +49.1 / +11.0 ps
+     - +49.1
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `xtalk-4`_
+   * - xtalk-c0s
+     - ttr_top
+     - 5ded4a4
+     - late clock branches made stronger in release 1.5's crosstalk step: skew under windows 106.8 to 101.9 ps, flat setup under windows -10.8 ps (2,370 cells added in its first round)
+     - +52.0
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
+   * - xtalk-c1
+     - both
+     - 3530252
+     - both levels with the tile's step, late branches at the tree, the scan enable class, the reset port's tree judged and the screen in every round: judged nets over the bar 14 to 2, top setup / hold under windows -31.8 / +2.5 ps, skew 142.5 ps on a tree 25 ps deeper
+     - +60.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
+   * - xtalk-c2
+     - ttr_top
+     - 903bc1d
+     - xtalk-c1 with ruled wires kept, cures by drive and split ahead of the timing repair, the routed tree evened out (undone): top -3.1 / -7.2 ps under windows, 3 nets over the bar, skew 144.8 ps
+     - +62.0
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
+   * - xtalk-c3
+     - ttr_top
+     - dc69ea9
+     - xtalk-c2 with the leaf clock rule at three times: skew 136.6 ps, sign-off setup under the goal
+     - +39.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
+   * - xtalk-c4
+     - ttr_top
+     - 7c43cd5
+     - xtalk-c3 with the repair's new judged nets cured at once: top setup under windows -40.7 ps
+     - +47.2
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
+   * - xtalk-c6
+     - both
+     - 19ebfc2
+     - xtalk-c2 with seven rounds and the step's screen holding the judged nets: top setup / hold under windows -19.5 / +5.6 ps, flat +6.3 / +1.9 ps, 1 judged net over the bar, skew 145.7 ps; the tile's and the top's ``--record`` runs SIGNOFF PASS
+     - +62.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
+   * - xtalk-c7
+     - both
+     - 96b3e33
+     - xtalk-c6 with slew and capacitance closed after the crosstalk step (``--only slack,electrical`` pass): top setup / hold under windows -19.3 / +5.1 ps, flat +6.0 / -0.8 ps, 2 judged nets over the bar, skew 145.0 ps; the candidate of release 1.6
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `xtalk-4`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -976,3 +1064,4 @@ Commits are those of the flow and RTL that the run used.
 .. _rule-spacing-2: rule_spacing_2.rst
 .. _eco-rehearsal-5: eco_rehearsal_5.rst
 .. _release-1.5: release_1_5.rst
+.. _xtalk-4: xtalk_4.rst

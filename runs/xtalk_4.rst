@@ -86,10 +86,19 @@ xtalk-c3   dc69ea9 xtalk-c2 with the leaf clock rule at three times
 xtalk-c4   7c43cd5 xtalk-c3 with the repair's new judged nets cured at once
 xtalk-c6   a07a79f xtalk-c2 with up to seven rounds and the step's screen
                    holding the judged nets at every instant
+xtalk-c7   96b3e33 xtalk-c6 with slew and capacitance closed on the
+                   extraction after the step (9_close)
 ========== ======= ========================================================
 
 Run xtalk-c5 (xtalk-c4 with seven rounds) was stopped in its fourth round
-once xtalk-c3 and xtalk-c4 had shown the leaf rule's cost.
+once xtalk-c3 and xtalk-c4 had shown the leaf rule's cost. The top's
+``--record`` run on xtalk-c6 failed ``electrical``: one repair buffer
+(``load_slew9196``) read 320.9 ps of slew against the limit of 320, left by
+the step's last round. xtalk-c7 adds a step after the crosstalk step that
+mends slew and capacitance alone on the extraction of the layout as it
+stands until a round changes nothing; on xtalk-c6's layout it resized five
+cells and added one buffer in one round, and the next round found nothing.
+Release 1.6 is xtalk-c7.
 
 Tile setup under windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,6 +172,8 @@ xtalk-c3    136.6        60.7          48.4           table store row 2 /
                                                       ``u_tile0``
 xtalk-c6    145.7        77.5          62.1           SRAM ``u_cal`` /
                                                       ``u_tile0``
+xtalk-c7    145.0        76.7          61.6           SRAM ``u_cal`` /
+                                                      ``u_tile0``
 =========== ============ ============= ============== ===================
 
 The tree of xtalk-c1 and later is the weaker draw: at the tree it already
@@ -218,6 +229,7 @@ release 1.5 0     1                1      8          4            34.1%
 xtalk-c1    0     0                1      0          1            32.9%
 xtalk-c2    0     1                1      0          1            32.5%
 xtalk-c6    0     0                0      1          0            25.4%
+xtalk-c7    0     0                0      1          1            40.0%
 =========== ===== ================ ====== ========== ============ =======
 
 The scan enable class closed its kind at once (worst 21.6% and 20.7%).
@@ -233,7 +245,11 @@ the step's screen of xtalk-c2's last round puts exactly those three nets
 over 22%. On xtalk-c6 the step's screen found 19 nets over 22% in its first
 round, then 10, 5, 2, 2, 5 and 2; the check finds one net over the bar,
 ``net10288`` (scan enable, 25.4%), and the worst SRAM control net at 23.9%.
-The seventh round's cures and repair were routed after its screen.
+The seventh round's cures and repair were routed after its screen. The
+closing step of xtalk-c7 then routed 1,100 nets again around five resized
+cells, and one SRAM control net (``net10304``), at 21.5% in the step's last
+screen, came out at 40.0%: 52 um behind a 3.0 kohm driver. The step that
+closes slew does not screen what it reroutes.
 
 The rules kept
 ~~~~~~~~~~~~~~
@@ -321,6 +337,7 @@ xtalk-c2    +62.0     -3.1 / -7.2     +3.2 / -7.2    3,039           22,301
 xtalk-c3    +39.8     -14.5 / +2.6    +1.3 / +1.3    3,343           23,221
 xtalk-c4    +47.2     -40.7 / -0.4    not run        3,283           22,908
 xtalk-c6    +62.6     -19.5 / +5.6    +6.3 / +1.9    3,050           22,101
+xtalk-c7    +62.7     -19.3 / +5.1    +6.0 / -0.8    3,050           22,102
 =========== ========= =============== ============== =============== =======
 
 On xtalk-c1 the last two rounds cured without a timing repair after them,
@@ -329,5 +346,7 @@ ahead of the repair. xtalk-c2 ended on a round whose extraction read +4.6
 and +0.7 ps and whose changes then broke hold on four SRAM write data ends;
 xtalk-c6 allows seven rounds, met hold and flat timing, but its seventh
 round still changed the layout after its last look (+4.0 ps setup there)
-and seven link inputs into the feeder end 19.5 ps short. The top's setup
-under windows stays open.
+and seven link inputs into the feeder end 19.5 ps short. On xtalk-c7 the
+closing step's routes took flat hold under windows from +1.9 to -0.8 ps on
+eight ends from ``rst_n``. The top's setup and the flat hold under windows
+stay open.

@@ -1025,6 +1025,39 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `xtalk-4`_
+   * - eco-tile-hold-6
+     - ttr_tile
+     - 38b71d4
+     - metal-only ECO on release 1.6's base: the spare delay cell at ``g_reading[0].u_correct.time_s6[1]/SI``, hold there +11.5 to +68.3 ps (stage); SIGNOFF PASS 28, frozen base layers, 3 nets rerouted (3 touched); no rule spacing shape beyond the base's
+     - +49.1
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `eco-rehearsal-6`_
+   * - eco-top-hold-6
+     - ttr_top
+     - 38b71d4
+     - metal-only ECO on release 1.6's base: the spare delay cell at ``u_enable_reset.row_enable[2]/SI``, hold there +15.0 to +77.4 ps (stage); SIGNOFF PASS 30, frozen base layers, 3 nets rerouted (3 touched); no rule spacing shape beyond the base's
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `eco-rehearsal-6`_
+   * - release-1.6
+     - both
+     - 38b71d4
+     - release 1.6: ``make signoff`` in a clean checkout of 38b71d4 with an empty build folder (the record follows the run)
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.6`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -1065,3 +1098,5 @@ Commits are those of the flow and RTL that the run used.
 .. _eco-rehearsal-5: eco_rehearsal_5.rst
 .. _release-1.5: release_1_5.rst
 .. _xtalk-4: xtalk_4.rst
+.. _eco-rehearsal-6: eco_rehearsal_6.rst
+.. _release-1.6: release_1_6.rst

@@ -33,7 +33,7 @@ hold at FF at the end, stage   +11.5 ps      +68.3 ps      +15.0 ps      +77.4 p
 setup at SS at the end, stage  +752.9 ps     +616.4 ps     +751.3 ps     +600.7 ps
 hold at FF, sign-off           +11.0 ps      +11.4 ps      +10.0 ps      +10.0 ps
 setup at SS, sign-off          +49.1 ps      +49.1 ps      +62.7 ps      +62.7 ps
-own power at TT, sign-off      8.4227 mW     8.4232 mW     \-       18.169 mW
+own power at TT, sign-off      8.4227 mW     8.4232 mW     \-            18.169 mW
 ============================== ============= ============= ============= =============
 
 Sign-off

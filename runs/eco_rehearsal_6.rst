@@ -69,5 +69,7 @@ on the tile ECO's views (``eco/tile_hold/ttr_top.toml``; a first try ran
 on the merged GDS of the layout before the closing step and failed its LVS
 for that reason), the tile ECO's crosstalk check, which needs that run's
 extraction, and ``make tile-eco-checks``. The top ECO's crosstalk check ran
-beside the release run at the lowest priority; its result follows below if
-it ended in time.
+beside the release run at the lowest priority (``make top-eco-xtalk``, two
+threads): judged against the pending rows of release 1.6 and the base's
+bars, it ended OPEN on the base's five crosstalk items with 74 items passed
+and no judged net over a bar that the base keeps.

@@ -2,7 +2,8 @@ Rehearsal ECOs on release 1.6's base
 ====================================
 
 Both rehearsal ECOs were built again by make on release 1.6's base (the
-layouts of run xtalk-c7, bit for bit those of run release-1.6) and signed
+layouts of run xtalk-c7, which the stopped release run rebuilt bit for bit
+as far as it went) and signed
 off with their frozen configurations, each with ``--record``. The ECO stage
 now holds the fixed ruled wires' spacing for its route (each shape of a
 fixed ruled net within 2 um of the touched cells becomes a blockage at its

@@ -1047,17 +1047,17 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `eco-rehearsal-6`_
-   * - release-1.6
+   * - release-1.6-try
      - both
      - 38b71d4
-     - release 1.6: ``make signoff`` in a clean checkout of 38b71d4 with an empty build folder (the record follows the run)
-     - +62.7
-     - 0
-     - +10.0 (FF)
-     - 0
-     - 0
+     - ``make signoff`` in a clean checkout with ``--release --record``: sign-off refused the tile's run (SIGNOFF ERROR, a release compares with the record and may not write it); stopped in the top's closing step, its tile and top crosstalk step bit for bit those of xtalk-c7; release 1.6 not signed off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - 55,113 die
-     - `release-1.6`_
+     - \-
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -1099,4 +1099,3 @@ Commits are those of the flow and RTL that the run used.
 .. _release-1.5: release_1_5.rst
 .. _xtalk-4: xtalk_4.rst
 .. _eco-rehearsal-6: eco_rehearsal_6.rst
-.. _release-1.6: release_1_6.rst

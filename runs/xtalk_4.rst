@@ -98,7 +98,7 @@ the step's last round. xtalk-c7 adds a step after the crosstalk step that
 mends slew and capacitance alone on the extraction of the layout as it
 stands until a round changes nothing; on xtalk-c6's layout it resized five
 cells and added one buffer in one round, and the next round found nothing.
-Release 1.6 is xtalk-c7.
+Release 1.6's candidate is xtalk-c7.
 
 Tile setup under windows
 ~~~~~~~~~~~~~~~~~~~~~~~~

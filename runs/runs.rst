@@ -1058,6 +1058,17 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - 55,113 die
      - \-
+   * - release-1.6
+     - both
+     - 528e584
+     - release 1.6: ``make signoff`` in a clean checkout, 130 min, exit 0, SIGNOFF PASS at both levels at the release bars (top goals +45 ps and 20.30 mW), every own check and the views pass, the crosstalk check OPEN on five pending items and the rule spacing check on four; own power 18.17 mW, flat +41.3 / +10.2 ps; layouts bit for bit those of xtalk-c7
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.6`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -1099,3 +1110,4 @@ Commits are those of the flow and RTL that the run used.
 .. _release-1.5: release_1_5.rst
 .. _xtalk-4: xtalk_4.rst
 .. _eco-rehearsal-6: eco_rehearsal_6.rst
+.. _release-1.6: release_1_6.rst

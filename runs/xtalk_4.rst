@@ -98,7 +98,8 @@ the step's last round. xtalk-c7 adds a step after the crosstalk step that
 mends slew and capacitance alone on the extraction of the layout as it
 stands until a round changes nothing; on xtalk-c6's layout it resized five
 cells and added one buffer in one round, and the next round found nothing.
-Release 1.6's candidate is xtalk-c7.
+Release 1.6's candidate was xtalk-c7; release 1.6's run (`release-1.6`_,
+in ``runs/release_1_6.rst``) built its layouts bit for bit.
 
 Tile setup under windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,3 +351,5 @@ and seven link inputs into the feeder end 19.5 ps short. On xtalk-c7 the
 closing step's routes took flat hold under windows from +1.9 to -0.8 ps on
 eight ends from ``rst_n``. The top's setup and the flat hold under windows
 stay open.
+
+.. _release-1.6: release_1_6.rst

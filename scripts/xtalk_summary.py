@@ -11,7 +11,9 @@ a windowed cost outside its bound or an unparsed line can never be open. A
 pending row under which nothing fails fails the check, as sign-off's own rows
 do. With --base, the reports of an ECO are judged on the bars of its base:
 a judged net over the glitch bar that the base's screen did not have over it
-fails, whatever the pending list says. Exit 0 when nothing but open items
+fails, whatever the pending list says, and the pending rows are the base's,
+so a row under which nothing fails on the ECO is an open item of the base
+that the ECO passes, and counts as passed. Exit 0 when nothing but open items
 failed.
 
     xtalk_summary.py REPORTS_DIR PENDING_FILE SUMMARY [--base BASE_REPORTS_DIR]
@@ -191,9 +193,15 @@ def main():
             out.append("FAIL %s: %s" % (key, label))
             status = 1
     for key in sorted(pending):
-        if key not in failed:
+        if key in failed:
+            continue
+        if base is not None:
+            passed.append("%s: the base's open item passes on this layout" % key)
+            out.append("PASS %s: the base's open item passes on this layout" % key)
+        else:
             out.append("FAIL %s: pending row under which nothing fails" % key)
             status = 1
+    out[0] = "Crosstalk check: %d items passed" % len(passed)
     out.append("")
     out.append("Without windows (the upper bound, not judged):")
     out += ["  %s" % line for line in bound]

@@ -48,8 +48,9 @@ passes with the base's open items and fails on any shape of its own.
 The configurations include the level's limits and shared settings, so the
 limits and goals are those of the base layout. Their ``[frozen]`` table starts
 from the base's routed DEF and keeps ``base_layers``, ``pins`` and
-``outline``. A tile ECO's top configuration also keeps the top's netlist and
-every metal layer, since the top's own layout does not change.
+``outline``. A tile ECO's top configuration has no ``[frozen]`` table: the
+top's own layout does not change, and its DEF is the base's file itself,
+which sign-off does not compare with itself.
 
 Writing a patch
 ---------------
@@ -120,3 +121,10 @@ delay cell alone. A patch whose end is an SRAM pin must put a spare buffer of
 the same cluster on the pin and let the delay cell drive only the buffer's
 input. These runs, with their sign-off and crosstalk checks, are in the run
 record "Rehearsal ECOs on release 1.5's base".
+
+On release 1.6's base both patches keep release 1.5's ends, the tile's still
+its worst hold end, and the stage holds the fixed ruled wires' spacing for
+its route. These runs, with the top on the tile ECO's views, flat timing and
+the chip netlist run on them, and the crosstalk and rule spacing checks
+judged on the base, are in the run record "Rehearsal ECOs on release 1.6's
+base".

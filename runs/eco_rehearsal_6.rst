@@ -2,9 +2,8 @@ Rehearsal ECOs on release 1.6's base
 ====================================
 
 Both rehearsal ECOs were built again by make on release 1.6's base (the
-layouts of run xtalk-c7, which the stopped release run rebuilt bit for bit
-as far as it went) and signed
-off with their frozen configurations, each with ``--record``. The ECO stage
+layouts of run xtalk-c7, which run release-1.6 rebuilt bit for bit) and
+signed off with their frozen configurations, each with ``--record``. The ECO stage
 now holds the fixed ruled wires' spacing for its route (each shape of a
 fixed ruled net within 2 um of the touched cells becomes a blockage at its
 rule's spacing, and a second route after the blockages are gone gives the
@@ -65,12 +64,54 @@ ECO's rule spacing on the base's report: every one of the tile ECO's 38
 violating shapes and of the top ECO's 21,395 is in the base's report (38 and
 21,399 there), so neither ECO adds a shape.
 
-Not run in this session, for lack of time before the release run: the top
-on the tile ECO's views (``eco/tile_hold/ttr_top.toml``; a first try ran
-on the merged GDS of the layout before the closing step and failed its LVS
-for that reason), the tile ECO's crosstalk check, which needs that run's
-extraction, and ``make tile-eco-checks``. The top ECO's crosstalk check ran
-beside the release run at the lowest priority (``make top-eco-xtalk``, two
-threads): judged against the pending rows of release 1.6 and the base's
-bars, it ended OPEN on the base's five crosstalk items with 74 items passed
-and no judged net over a bar that the base keeps.
+The top on the tile ECO's views
+-------------------------------
+
+``make tile-eco ECO=tile_hold`` merged the ECO's tile into the top's GDS of
+the release layout (its content stamp matched the top's final DEF, so the
+merge was already current), and ``signoff run eco/tile_hold/ttr_top.toml
+--record`` then gave SIGNOFF PASS, 29 passed (LVS 7 of 7 on the merged GDS,
+slack 36 of 36, drc 3 of 3, goals 6 of 6; ``frozen`` not applicable, as the
+configuration has no ``[frozen]`` table): setup +62.7 ps, hold +10.0 ps,
+115.13 mW with each tile at the ECO's 8.423 mW, own power 18.169 mW, as on
+the base.
+
+``make tile-eco-checks ECO=tile_hold`` passed: flat timing +41.3 ps setup
+and +10.2 ps hold, skew through the hierarchy 73.3 ps (SS) and 42.5 ps (FF),
+the same as the base's, and 7 of 7 bench runs on the chip netlist with the
+ECO's tile netlist.
+
+Crosstalk on the ECOs
+---------------------
+
+``make tile-eco-xtalk ECO=tile_hold`` ran on the extractions of the tile
+ECO's sign-off and of the top on its views, judged on the base's pending
+rows and glitch bars: 76 items passed and the check ended OPEN on four of
+the base's five items (top setup under windows -19.3 ps, skew 145.0 ps, the
+scan enable and SRAM control nets over the bar), with no judged net over a
+bar that the base keeps. The tile alone reads +31.0 ps setup and +7.3 ps
+hold under windows, as the base does. The fifth item, flat hold under
+windows, passes on the ECO: +2.2 ps at the same end (``rst_n`` into
+``u_enable_reset.decoder_reset``) against the base's -0.8 ps, and -6.6 ps
+under the bound against -9.4. The top's extraction is the base's, and the
+nominal slack at that end is the same (+20.1 ps); what moved is the data
+arrival under windows, 2.9 ps later. The inputs' budgets count from the
+clock arrival at the one register nearest the registers' mean arrival
+(the constraints' reference pin), and that pin's own clock path takes
+coupling under windows; the ECO's tile, with one spare cell connected in
+each of the eight instances, most likely moved that pick to a register whose path
+couples less. This was reasoned from the reports, not traced pin by pin.
+It shows that flat hold under windows at the inputs moves by a few
+picoseconds with the reference register.
+
+The first run of this check failed on that row alone, since the check
+then failed every pending row under which nothing fails. An ECO is judged
+on its base's rows, and a base's open item that the ECO passes is now
+counted as passed (``scripts/xtalk_summary.py``; the base's own check still
+fails such a row, seen on this ECO's reports without ``--base``).
+
+The top ECO's crosstalk check ran beside the first, stopped release run at
+the lowest priority (``make top-eco-xtalk``, two threads): judged against
+the pending rows of release 1.6 and the base's bars, it ended OPEN on the
+base's five crosstalk items with 74 items passed and no judged net over a
+bar that the base keeps.

@@ -1028,7 +1028,7 @@ Commits are those of the flow and RTL that the run used.
    * - eco-tile-hold-6
      - ttr_tile
      - 38b71d4
-     - metal-only ECO on release 1.6's base: the spare delay cell at ``g_reading[0].u_correct.time_s6[1]/SI``, hold there +11.5 to +68.3 ps (stage); SIGNOFF PASS 28, frozen base layers, 3 nets rerouted (3 touched); no rule spacing shape beyond the base's
+     - metal-only ECO on release 1.6's base: the spare delay cell at ``g_reading[0].u_correct.time_s6[1]/SI``, hold there +11.5 to +68.3 ps (stage); SIGNOFF PASS 28, frozen base layers, 3 nets rerouted (3 touched); no rule spacing shape beyond the base's; then, on the release's base with commit 2486e6b's crosstalk summary, the top on its views SIGNOFF PASS 29, ``make tile-eco-checks`` passed (flat +41.3 / +10.2 ps, 7 of 7 bench runs), crosstalk OPEN on four of the base's five items (flat hold under windows +2.2 ps there)
      - +49.1
      - 0
      - +11.4 (FF)

@@ -48,19 +48,19 @@ ttr_top,wire_length_um,744673
 ttr_top-eco-tile_hold,bench_cycles,3007
 ttr_top-eco-tile_hold,bench_latency_cycles,12
 ttr_top-eco-tile_hold,bench_towers_per_crossing,192
-ttr_top-eco-tile_hold,cell_area_um2,3310.33
+ttr_top-eco-tile_hold,cell_area_um2,3265.12
 ttr_top-eco-tile_hold,core_area_um2,54010.2
 ttr_top-eco-tile_hold,die_area_um2,55113
 ttr_top-eco-tile_hold,excepted_endpoints,0
 ttr_top-eco-tile_hold,exceptions,2
-ttr_top-eco-tile_hold,hold_slack_ns,0.009492
-ttr_top-eco-tile_hold,own_power_mw,18.4785
+ttr_top-eco-tile_hold,hold_slack_ns,0.009982
+ttr_top-eco-tile_hold,own_power_mw,18.1689
 ttr_top-eco-tile_hold,period_ns,0.891
-ttr_top-eco-tile_hold,power_mw,115.365
-ttr_top-eco-tile_hold,setup_slack_ns,0.04836
-ttr_top-eco-tile_hold,synth_cells,11275
+ttr_top-eco-tile_hold,power_mw,115.129
+ttr_top-eco-tile_hold,setup_slack_ns,0.062653
+ttr_top-eco-tile_hold,synth_cells,11279
 ttr_top-eco-tile_hold,timed_endpoints,33104
-ttr_top-eco-tile_hold,wire_length_um,741692
+ttr_top-eco-tile_hold,wire_length_um,744673
 ttr_top-eco-top_hold,bench_cycles,3007
 ttr_top-eco-top_hold,bench_latency_cycles,12
 ttr_top-eco-top_hold,bench_towers_per_crossing,192

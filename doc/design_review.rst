@@ -153,8 +153,9 @@ and the case stays open until the first full layout pass.
        in the remaining gap words. Those writes land in the bank that is about
        to become active, so the flip activates a mix of two updates.
      - high
-     - A row or breakpoint write after an accepted commit in the same gap is
-       a packet error. It stores nothing and cancels the flip.
+     - A row or breakpoint write after an accepted commit in the same gap,
+       while that commit stands, is a packet error. It stores nothing and
+       cancels the flip.
      - ``packets`` run, case "write after commit"
    * - R16
      - Gap words with nothing to send had no legal encoding, so every idle

@@ -190,9 +190,10 @@ Bits        Field     Meaning
 [287:272]   crc       CRC-16 of bits [271:0]
 =========== ========= ==================================================
 
-The CRC is CRC-16/CCITT: polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial
-value 0xFFFF, no reflection and no final inversion, taken over bits 271 down to
-0 in that order (bit 271 first). The ignored header bits are covered by the CRC.
+The CRC is CRC-16/IBM-3740 (also known as CRC-16/CCITT-FALSE, check value
+0x29B1): polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, no
+reflection and no final inversion, taken over bits 271 down to 0 in that order
+(bit 271 first). The ignored header bits are covered by the CRC.
 
 Packet rules
 ~~~~~~~~~~~~
@@ -218,7 +219,9 @@ opcode is 0 or 4 to 15                  nothing stored
 write row with drawer 24 to 31          nothing stored
 commit while the mask is not full       not committed
 write row or breakpoints after an       nothing stored; the commit is
-accepted commit in the same gap         cancelled
+accepted commit in the same gap, while  cancelled
+that commit stands (no packet error
+since)
 is the last gap word before a boundary  see `Flip rule`_
 ======================================= ====================================
 
@@ -265,8 +268,9 @@ r + 1:
 
 - words presented in those cycles are dropped: they store nothing, commit
   nothing, are not counted as drawers and give no result;
-- from cycle r0 + 2, ``trig_data`` shows the empty result for every tower,
-  and results of words presented before the reset never appear;
+- in cycle r0 + 1, ``trig_data`` still follows `Timing of results`_. From
+  cycle r0 + 2 it shows the empty result for every tower, and no result of a
+  word presented before the reset appears after that;
 - bank 0 becomes active, and the mask, the commit mark and the drawer count are
   cleared;
 - the *ready* bit is cleared.

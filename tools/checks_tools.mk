@@ -23,3 +23,14 @@ define run_poppy
 	  || { grep -E '^(PASS|FAIL)' $(3) || tail -20 $(3); echo "FAIL $@: simulation of $(2) failed, log $(3)"; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(3)
 endef
+
+# $(call simulate_roots,FILE_LIST,ROOTS,LOG,PLUSARGS,PARAMETERS)
+# The locked testbench with more than one root module (the first is the
+# testbench), PARAMETERS (NAME=VALUE) set on the roots that declare them, the
+# timescale that the testbench expects, four-state, seed fixed.
+define simulate_roots
+	@echo "poppy sim -f $(1) $(addprefix --top ,$(2)) $(addprefix -G,$(5)) $(4) > $(3)"
+	@poppy sim -f $(1) $(addprefix --top ,$(2)) $(addprefix -G,$(5)) --timescale 1ns/1ps -nospecify --seed 1 \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1 \
+	  || { tail -5 $(3); echo "FAIL $@: simulation of $(firstword $(2)) failed, log $(3)"; exit 1; }
+endef

@@ -24,7 +24,7 @@ help:
 	@echo "make top-paths      worst setup paths of the routed top, stage by stage"
 	@echo "make views          hand-off views of both levels in build/views, and their check"
 	@echo "make views-check    read-back check of build/views, into build/views/check.txt"
-	@echo "make checks         own checks: scan shift, four-state reset, SLVT share"
+	@echo "make checks         own checks: scan shift, four-state reset, walk segments, SLVT share"
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
 	@echo "make xtalk          crosstalk bound, skew under it, glitch screen and census (after sign-off)"
 	@echo "make rule-spacing   spacing of the nets under a non-default rule on both routed layouts"
@@ -97,7 +97,7 @@ signoff:
 
 # CI: sign-off's function checks of the top (the bench with the tile where it
 # stands, its coverage and mutants), the tile's flow to scan stitching with its checks
-# and equivalence, the RTL reset checks, and early sign-off runs on both levels
+# and equivalence, the RTL reset and walk segment checks, and early sign-off runs on both levels
 # (the top's on its synthesized netlist, which needs the tile's views)
 .PHONY: test
 test:
@@ -106,7 +106,7 @@ test:
 	signoff run signoff/ttr_tile.toml --early $(BUILD)/ttr_tile/6_scan_stitch.def --out $(BUILD)/signoff/ci_tile_early
 	$(MAKE) --no-print-directory tile-views $(BUILD)/ttr_top/1_synth.v
 	signoff run signoff/ttr_top.toml --early $(BUILD)/ttr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
-	$(MAKE) --no-print-directory fourstate-rtl reset-random
+	$(MAKE) --no-print-directory fourstate-rtl reset-random walk-segments
 
 
 include tools/tools.mk

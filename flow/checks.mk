@@ -1,11 +1,12 @@
-# The project's own checks of scan shift, reset and threshold mix
+# The project's own checks of scan shift, reset, walk segments and threshold mix
 
 CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 3
 
-.PHONY: checks scan-sim-tile scan-sim-top fourstate fourstate-rtl fourstate-netlist reset-random vt-share
+.PHONY: checks scan-sim-tile scan-sim-top fourstate fourstate-rtl fourstate-netlist reset-random vt-share \
+  walk-segments
 
-checks: scan-sim-tile scan-sim-top fourstate reset-random vt-share
+checks: scan-sim-tile scan-sim-top fourstate reset-random walk-segments vt-share
 
 # Inputs from the layout
 # The checks read what the flow has left in build/ and never start it, so a
@@ -117,6 +118,38 @@ reset-random-%:
 	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH),$(RESET_RANDOM_DIR)/$*/files.f)
 	$(call simulate_random_start,$(RESET_RANDOM_DIR)/$*/files.f,ttr_fourstate_tb,$(RESET_RANDOM_DIR)/$*/run.log,+watches=0,ttr_top,$*)
 	$(call expect_verdict,$(RESET_RANDOM_DIR)/$*/run.log,reset testbench:)
+
+# Walk segments below 16
+# The specification allows 8 to 16 walk segments, and the Makefile builds both
+# levels at WALK_SEGMENTS. Sign-off's bench runs ttr_top at its default of 16
+# and may not override the design's parameters, so this check runs the locked
+# testbench, model and cases on the RTL in all seven of sign-off's bench runs,
+# with ttr_top elaborated at each count of WALK_SEGMENT_CHECKS. A second root
+# (tests/walk_segments) sets the count under the testbench by defparam and
+# prints what the design and the testbench took; a run passes only when both
+# took the count and the last line is the testbench's pass.
+WALK_SEGMENT_CHECKS ?= 8 12
+WALK_SEGMENT_RUNS = workload random1 random2 packets reset gaps edges
+WALK_SEGMENT_DIR = $(CHECKS_DIR)/walk_segments
+WALK_SEGMENT_FILES = $(CELL_MODELS) $(SRAM_MODEL) $(sort $(wildcard rtl/ttr_*.v)) model/ttr_model.sv \
+  tb/ttr_link_if.sv tb/ttr_bench_pkg.sv tb/ttr_tb.sv tests/walk_segments/ttr_walk_segments.sv
+walk_count = $(word 1,$(subst -, ,$*))
+walk_run = $(word 2,$(subst -, ,$*))
+walk_segment_plusargs = $(if $(filter random%,$(1)),+test=random +seed=$(patsubst random%,%,$(1)),+test=$(1))
+
+walk-segments: $(foreach segments,$(WALK_SEGMENT_CHECKS),$(addprefix walk-segments-$(segments)-,$(WALK_SEGMENT_RUNS)))
+	@echo "PASS walk segments: $(words $^) runs at WALK_SEGMENTS $(WALK_SEGMENT_CHECKS)"
+
+walk-segments-%:
+	@mkdir -p $(WALK_SEGMENT_DIR)/$*
+	$(call file_list,$(WALK_SEGMENT_FILES),$(WALK_SEGMENT_DIR)/$*/files.f)
+	$(call simulate_roots,$(WALK_SEGMENT_DIR)/$*/files.f,ttr_tb ttr_walk_segments,$(WALK_SEGMENT_DIR)/$*/run.log,\
+	  $(call walk_segment_plusargs,$(walk_run)),WALK_SEGMENTS=$(walk_count))
+	@grep -qx 'walk segments: ttr_top $(walk_count), testbench $(walk_count)' $(WALK_SEGMENT_DIR)/$*/run.log \
+	  || { echo "FAIL $@: the design or the testbench did not take WALK_SEGMENTS $(walk_count), log $(WALK_SEGMENT_DIR)/$*/run.log"; exit 1; }
+	@test "$$(tail -n 1 $(WALK_SEGMENT_DIR)/$*/run.log)" = "BENCH PASS" \
+	  || { echo "FAIL $@: no BENCH PASS at the end of $(WALK_SEGMENT_DIR)/$*/run.log"; exit 1; }
+	@echo "PASS $@"
 
 # Threshold mix
 # The specification allows SLVT in at most 35% of the cells of each level.

@@ -1,4 +1,4 @@
-// CRC-16/CCITT check of a gap word, as one parallel XOR network.
+// CRC-16/IBM-3740 (CRC-16/CCITT-FALSE) check of a gap word, as one parallel XOR network.
 // The CRC over bits 271 down to 0 (polynomial 0x1021, start 0xffff) is linear in the message, so each of
 // its bits is a fixed XOR of message bits plus a constant from the start value. The taps are found at
 // elaboration by running the bit-serial register on each message bit alone, and the match is taken

@@ -170,10 +170,12 @@ module ttr_top #(
   endgenerate
 
   // tiles
-  // The tile is a hardened block and keeps its own WALK_SEGMENTS default, which must equal the top's.
+  // The tiles take the top's WALK_SEGMENTS, which sets their breakpoint port's width and their segment count.
   wire [159:0] tile_result;
 
-  ttr_tile u_tile0 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile0 (
     .clk         (clk),
     .pipe_enable (row_enable[0]),
     .tower_data  (link_word[119:0]),
@@ -188,7 +190,9 @@ module ttr_top #(
     .scan_out    (scan_out[3:0])
   );
 
-  ttr_tile u_tile1 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile1 (
     .clk         (clk),
     .pipe_enable (row_enable[1]),
     .tower_data  (link_word[239:120]),
@@ -203,7 +207,9 @@ module ttr_top #(
     .scan_out    (scan_out[7:4])
   );
 
-  ttr_tile u_tile2 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile2 (
     .clk         (clk),
     .pipe_enable (row_enable[2]),
     .tower_data  (link_word[359:240]),
@@ -218,7 +224,9 @@ module ttr_top #(
     .scan_out    (scan_out[11:8])
   );
 
-  ttr_tile u_tile3 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile3 (
     .clk         (clk),
     .pipe_enable (row_enable[3]),
     .tower_data  (link_word[479:360]),
@@ -233,7 +241,9 @@ module ttr_top #(
     .scan_out    (scan_out[15:12])
   );
 
-  ttr_tile u_tile4 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile4 (
     .clk         (clk),
     .pipe_enable (row_enable[0]),
     .tower_data  (link_word[599:480]),
@@ -248,7 +258,9 @@ module ttr_top #(
     .scan_out    (scan_out[19:16])
   );
 
-  ttr_tile u_tile5 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile5 (
     .clk         (clk),
     .pipe_enable (row_enable[1]),
     .tower_data  (link_word[719:600]),
@@ -263,7 +275,9 @@ module ttr_top #(
     .scan_out    (scan_out[23:20])
   );
 
-  ttr_tile u_tile6 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile6 (
     .clk         (clk),
     .pipe_enable (row_enable[2]),
     .tower_data  (link_word[839:720]),
@@ -278,7 +292,9 @@ module ttr_top #(
     .scan_out    (scan_out[27:24])
   );
 
-  ttr_tile u_tile7 (
+  ttr_tile #(
+    .WALK_SEGMENTS (WALK_SEGMENTS)
+  ) u_tile7 (
     .clk         (clk),
     .pipe_enable (row_enable[3]),
     .tower_data  (link_word[959:840]),

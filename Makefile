@@ -26,6 +26,8 @@ help:
 	@echo "make views-check    read-back check of build/views, into build/views/check.txt"
 	@echo "make checks         own checks: scan shift, four-state reset, walk segments, SLVT share"
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
+	@echo "make tile-segments  the hardened tile against the top's WALK_SEGMENTS"
+	@echo "make carried-check  both levels' netlists, layouts and views against release 1.6's build"
 	@echo "make xtalk          crosstalk bound, skew under it, glitch screen and census (after sign-off)"
 	@echo "make rule-spacing   spacing of the nets under a non-default rule on both routed layouts"
 	@echo "make xtalk-stages   stage by stage arrivals and coupling of the pins in STAGE_SINKS and STAGE_ENDS"
@@ -90,7 +92,8 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_tile.toml || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim rule-spacing || status=1; \
+	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim rule-spacing \
+	  tile-segments carried-check || status=1; \
 	$(MAKE) --no-print-directory xtalk || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

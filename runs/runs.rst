@@ -1,7 +1,8 @@
 Runs
 ====
 
-The RTL is frozen at commit a9dd43a (`rtl-freeze`_). One row for each run
+The RTL was frozen at commit a9dd43a (`rtl-freeze`_); since commit ce7ef54
+the top passes ``WALK_SEGMENTS`` to the tiles (`walk-segments-1`_). One row for each run
 that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the ``func`` mode unless the row says otherwise, with
 ideal clocks before the clock tree. Hold is the worst at either corner.
@@ -1069,6 +1070,39 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `release-1.6`_
+   * - release-1.7-try
+     - both
+     - ce7ef54
+     - ``make signoff`` in a clean checkout with ``--release`` on the RTL that passes ``WALK_SEGMENTS`` to the tiles: layouts bit for bit those of rebuild-1.6; SIGNOFF FAIL at the tile (design, mutants, gatesim, power, ir, goals, record: the override, and the tile's netlist forms without parameters in the top's testbench) and at the top (levels, record of the total power); every own check passed, the walk segment check's 14 runs among them; no release
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `walk-segments-1`_
+   * - rebuild-1.6
+     - both
+     - 528e584
+     - release 1.6's commit rebuilt to both levels' GDS and the tile's views, no sign-off; the files of ``tests/carried/release_1_6.sha256``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 55,113 die
+     - `walk-segments-1`_
+   * - walk-mend-1
+     - both
+     - 6865b3c
+     - ``make signoff SIGNOFF_FLAGS=`` in a clean checkout with the nine ``tool:`` rows and their stand-ins, 103 min, exit 0: SIGNOFF OPEN at the tile (7 items) and the top (2), each under its ``tool:`` row; make tile-segments and make carried-check pass (20 of 20 files as in release 1.6's build), every other own check as in release 1.6; no release
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `walk-segments-1`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
@@ -1111,3 +1145,4 @@ Commits are those of the flow and RTL that the run used.
 .. _xtalk-4: xtalk_4.rst
 .. _eco-rehearsal-6: eco_rehearsal_6.rst
 .. _release-1.6: release_1_6.rst
+.. _walk-segments-1: walk_segments_1.rst

@@ -1103,6 +1103,17 @@ Commits are those of the flow and RTL that the run used.
      - 0
      - 55,113 die
      - `walk-segments-1`_
+   * - s8-probe
+     - both
+     - 29bf573
+     - ``WALK_SEGMENTS=8``: the tile through its final stage and views (9,744 synthesis cells), the top to synthesis on the tile's SS view (8,932 cells), the tiles taken by cell name without parameters; make tile-segments passes; not signed off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `walk-segments-1`_
 
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst

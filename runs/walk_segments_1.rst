@@ -155,6 +155,20 @@ first 18 minutes. It took 103 minutes and ended with exit 0.
   ended OPEN on its five rows (72 items passed) and the rule spacing check
   on its four, with release 1.6's figures.
 
+Run s8-probe
+------------
+
+``make WALK_SEGMENTS=8 THREADS=12`` of the top's synthesized netlist, and
+of the tile's abstract, on 29bf573 in a build folder of its own: the tile
+synthesized at 8 segments (9,744 cells against 11,469 at 16), laid out
+through its route, crosstalk step and final stage, and its views written;
+the top synthesized at 8 (8,932 cells against 11,279) on the tile's SS
+view. Synthesis warns that the parameter value has no effect on the
+library cell ``ttr_tile`` (it does so at 16 too) and writes the eight
+tiles by their cell name without parameters. ``make tile-segments`` passes
+on it (84 breakpoint pins). Nothing of it was laid out at the top or signed
+off, and the tile's outline and pins stay those planned at 16.
+
 No release
 ----------
 

@@ -24,9 +24,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set parameters {}
-foreach setting $::env(SYNTH_PARAMETERS) {
-    lappend parameters -parameter $setting
+# The RTL's include folders and defines (NAME=VALUE); the walk segment count
+# is one of these, read by both levels
+set sources {}
+foreach folder $::env(SYNTH_INCLUDE) {
+    lappend sources -include $folder
+}
+foreach setting $::env(SYNTH_DEFINES) {
+    lappend sources -define $setting
 }
 # Hardened blocks stay instances, timed by their Liberty
 set boxes {}
@@ -35,7 +40,7 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
         lappend boxes -blackbox $box
     }
 }
-read_rtl -top $top {*}$parameters {*}$boxes {*}$::env(SYNTH_RTL)
+read_rtl -top $top {*}$sources {*}$boxes {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
@@ -57,7 +62,7 @@ while {[gets $usage line] >= 0} {
     }
 }
 close $usage
-set lines [list "design $top" "parameters $::env(SYNTH_PARAMETERS)" "cells $total"]
+set lines [list "design $top" "defines [expr {[llength $::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {none}}]" "cells $total"]
 foreach family {L R SL} {
     lappend lines [format "cells_%s %d %.1f%%" $family $by_family($family) \
                        [expr {100.0 * $by_family($family) / max($total, 1)}]]

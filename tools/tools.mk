@@ -24,14 +24,14 @@ define repair_rounds
 	$(PYTHON_EXE) tools/routed_rounds.py $(1) $(2)
 endef
 
-# $(call prove_equivalent,TOP,RTL,PARAMETERS,NETLIST,STAGES,FOLDER)
+# $(call prove_equivalent,TOP,RTL,DEFINES,NETLIST,STAGES,FOLDER,INCLUDE_FOLDERS)
 # The reference drops the scan outputs, as the netlist copy does, and scan_en
 # is held at 0. eqcheck refuses paths through symbolic links and inputs in its
 # own folder, so it runs in the real folder with its inputs in in/.
 define prove_equivalent
 	rm -rf $(6) && mkdir -p $(6)/in
 	@echo "gatesyn ref --top $(1) ... > $(6)/in/reference.v"
-	@gatesyn ref --top $(1) $(addprefix --lib ,$(LIBS_SS)) $(addprefix -G ,$(3)) \
+	@gatesyn ref --top $(1) $(addprefix --lib ,$(LIBS_SS)) $(addprefix -I ,$(7)) $(addprefix -D ,$(3)) \
 	  --remove-port scan_out --findings $(6)/in/findings.txt -o $(6)/in/reference.v $(2) \
 	  > $(6)/reference.log 2>&1 || { tail -20 $(6)/reference.log; exit 1; }
 	cp $(4) $(6)/in/netlist.v

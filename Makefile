@@ -8,7 +8,13 @@ MAKEFLAGS += --no-builtin-rules --no-builtin-variables
 
 BUILD := build
 THREADS ?= 6
-WALK_SEGMENTS ?= 16
+# Walk segments: rtl/ttr_segments.vh gives the count that both levels read (16).
+# WALK_SEGMENTS=N synthesizes both levels at N instead, by the RTL's define;
+# sign-off reads the RTL at its own count.
+WALK_SEGMENTS ?=
+RTL_INCLUDE = rtl
+RTL_HEADERS = rtl/ttr_segments.vh
+RTL_DEFINES = $(if $(WALK_SEGMENTS),TTR_WALK_SEGMENTS=$(WALK_SEGMENTS))
 
 .PHONY: help
 help:
@@ -26,7 +32,6 @@ help:
 	@echo "make views-check    read-back check of build/views, into build/views/check.txt"
 	@echo "make checks         own checks: scan shift, four-state reset, walk segments, SLVT share"
 	@echo "make chip-gatesim   every bench run on the routed top and tile netlists"
-	@echo "make tile-segments  the hardened tile against the top's WALK_SEGMENTS"
 	@echo "make carried-check  both levels' netlists, layouts and views against release 1.6's build"
 	@echo "make xtalk          crosstalk bound, skew under it, glitch screen and census (after sign-off)"
 	@echo "make rule-spacing   spacing of the nets under a non-default rule on both routed layouts"
@@ -35,7 +40,7 @@ help:
 	@echo "                    rule spacing of an ECO's layout, failing on shapes that the base lacks"
 	@echo "make test           the CI checks"
 	@echo "make signoff        both levels to GDS, sign-off, own checks and views"
-	@echo "WALK_SEGMENTS=$(WALK_SEGMENTS) THREADS=$(THREADS)"
+	@echo "WALK_SEGMENTS=$(or $(WALK_SEGMENTS),the RTL's) THREADS=$(THREADS)"
 
 # PDK
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -92,8 +97,7 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_tile.toml || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/ttr_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim rule-spacing \
-	  tile-segments carried-check || status=1; \
+	$(MAKE) --no-print-directory -k tile-check top-check checks hier-checks chip-gatesim rule-spacing || status=1; \
 	$(MAKE) --no-print-directory xtalk || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

@@ -18,7 +18,7 @@
     "rtl/ttr_output_merge.v",
     "rtl/ttr_top.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "clk",
@@ -39,7 +39,7 @@
       "tb/ttr_bench_pkg.sv",
       "tb/ttr_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [
       "tests/cases"
     ],

@@ -9,7 +9,7 @@
     "rtl/ttr_tower_profile.v",
     "rtl/ttr_tile.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "clk",
@@ -35,7 +35,7 @@
       "tb/ttr_bench_pkg.sv",
       "tb/ttr_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [
       "tests/cases"
     ],

@@ -6,7 +6,8 @@ Integration notes
 the ``shift`` mode. It routes its signals on M2 to M7 and is supplied through
 bump pads on M9, with M8 and M9 carrying power only. Inside are eight
 instances of the hardened tile ``ttr_tile`` and four ``fakeram7_64x256``
-SRAMs. These notes are for the chip team that places the block and for the
+SRAMs. Both levels and their views are built with 16 walk segments, the
+count that the interface page's first section says how to set. These notes are for the chip team that places the block and for the
 teams that drive its link and read its trigger output.
 
 Pins and budgets

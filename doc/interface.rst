@@ -8,9 +8,12 @@ This page gives everything that can be seen at the ports of ``ttr_top`` and of
 the tile ``ttr_tile``. The reference model and the testbench are written from
 it alone.
 
-We write S for ``WALK_SEGMENTS``, the number of walk-curve segments (16 in this
-release). Signed fields are two's complement. ``floor`` rounds toward minus
-infinity.
+We write S for ``WALK_SEGMENTS``, the number of walk-curve segments, 8 to 16
+(16 in this release). S is set once for both levels, by the define
+``TTR_WALK_SEGMENTS``: ``rtl/ttr_segments.vh`` gives it the value 16 unless
+the build defines it for all sources, and ``ttr_top`` and ``ttr_tile`` each
+take S from it and have no parameter for it. Signed fields are two's
+complement. ``floor`` rounds toward minus infinity.
 
 Top-level ports
 ---------------

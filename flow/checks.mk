@@ -4,7 +4,7 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 3
 
 .PHONY: checks scan-sim-tile scan-sim-top fourstate fourstate-rtl fourstate-netlist reset-random vt-share \
-  walk-segments tile-segments carried-check carried-table
+  walk-segments carried-check carried-table
 
 checks: scan-sim-tile scan-sim-top fourstate reset-random walk-segments vt-share
 
@@ -39,11 +39,15 @@ define simulation_netlist
 	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(2)
 endef
 
-# $(call file_list,FILES,LIST)
+# $(call file_list,FILES,LIST,OPTIONS)
+# OPTIONS (such as the RTL's include folder and defines) head the list.
 define file_list
 	$(call require,$(1))
-	@printf '%s\n' $(1) > $(2)
+	@printf '%s\n' $(3) $(1) > $(2)
 endef
+
+# Options of a file list that holds the RTL
+RTL_LIST_OPTIONS = +incdir+$(RTL_INCLUDE) $(addprefix +define+,$(RTL_DEFINES))
 
 # $(call expect_verdict,LOG,SUMMARY)
 # The testbench ends with a summary line, so a run that stops early fails.
@@ -90,7 +94,7 @@ fourstate: fourstate-rtl fourstate-netlist
 
 fourstate-rtl:
 	@mkdir -p $(FOURSTATE_RTL_DIR)
-	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH) $(FOURSTATE_WATCHES),$(FOURSTATE_RTL_DIR)/files.f)
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH) $(FOURSTATE_WATCHES),$(FOURSTATE_RTL_DIR)/files.f,$(RTL_LIST_OPTIONS))
 	$(call simulate,$(FOURSTATE_RTL_DIR)/files.f,ttr_fourstate_tb,$(FOURSTATE_RTL_DIR)/run.log,+watches=7)
 	$(call expect_verdict,$(FOURSTATE_RTL_DIR)/run.log,reset testbench:)
 
@@ -115,19 +119,19 @@ reset-random: $(addprefix reset-random-,$(RESET_STARTS))
 
 reset-random-%:
 	@mkdir -p $(RESET_RANDOM_DIR)/$*
-	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH),$(RESET_RANDOM_DIR)/$*/files.f)
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODEL) $(FOURSTATE_RTL) $(FOURSTATE_BENCH),$(RESET_RANDOM_DIR)/$*/files.f,$(RTL_LIST_OPTIONS))
 	$(call simulate_random_start,$(RESET_RANDOM_DIR)/$*/files.f,ttr_fourstate_tb,$(RESET_RANDOM_DIR)/$*/run.log,+watches=0,ttr_top,$*)
 	$(call expect_verdict,$(RESET_RANDOM_DIR)/$*/run.log,reset testbench:)
 
 # Walk segments below 16
-# The specification allows 8 to 16 walk segments, and the Makefile builds both
-# levels at WALK_SEGMENTS. Sign-off's bench runs ttr_top at its default of 16
-# and may not override the design's parameters, so this check runs the locked
-# testbench, model and cases on the RTL in all seven of sign-off's bench runs,
-# with ttr_top elaborated at each count of WALK_SEGMENT_CHECKS. A second root
-# (tests/walk_segments) sets the count under the testbench by defparam and
-# prints what the design and the testbench took; a run passes only when both
-# took the count and the last line is the testbench's pass.
+# The specification allows 8 to 16 walk segments. Sign-off's bench runs the RTL
+# at its own count of 16, so this check runs the locked testbench, model and
+# cases on the RTL in all seven of sign-off's bench runs with the design's
+# define TTR_WALK_SEGMENTS at each count of WALK_SEGMENT_CHECKS and the
+# testbench's WALK_SEGMENTS set to the same count. A second root
+# (tests/walk_segments) prints the count that ttr_top, its table store, each
+# of the eight tiles and the testbench took; a run passes only when all took
+# the count and the last line is the testbench's pass.
 WALK_SEGMENT_CHECKS ?= 8 12
 WALK_SEGMENT_RUNS = workload random1 random2 packets reset gaps edges
 WALK_SEGMENT_DIR = $(CHECKS_DIR)/walk_segments
@@ -136,44 +140,32 @@ WALK_SEGMENT_FILES = $(CELL_MODELS) $(SRAM_MODEL) $(sort $(wildcard rtl/ttr_*.v)
 walk_count = $(word 1,$(subst -, ,$*))
 walk_run = $(word 2,$(subst -, ,$*))
 walk_segment_plusargs = $(if $(filter random%,$(1)),+test=random +seed=$(patsubst random%,%,$(1)),+test=$(1))
+walk_segment_line = walk segments: ttr_top $(1), table store $(1), tiles $(strip $(foreach tile,0 1 2 3 4 5 6 7,$(1))), testbench $(1)
 
 walk-segments: $(foreach segments,$(WALK_SEGMENT_CHECKS),$(addprefix walk-segments-$(segments)-,$(WALK_SEGMENT_RUNS)))
 	@echo "PASS walk segments: $(words $^) runs at WALK_SEGMENTS $(WALK_SEGMENT_CHECKS)"
 
 walk-segments-%:
 	@mkdir -p $(WALK_SEGMENT_DIR)/$*
-	$(call file_list,$(WALK_SEGMENT_FILES),$(WALK_SEGMENT_DIR)/$*/files.f)
+	$(call file_list,$(WALK_SEGMENT_FILES),$(WALK_SEGMENT_DIR)/$*/files.f,+incdir+$(RTL_INCLUDE) +define+TTR_WALK_SEGMENTS=$(walk_count))
 	$(call simulate_roots,$(WALK_SEGMENT_DIR)/$*/files.f,ttr_tb ttr_walk_segments,$(WALK_SEGMENT_DIR)/$*/run.log,\
 	  $(call walk_segment_plusargs,$(walk_run)),WALK_SEGMENTS=$(walk_count))
-	@grep -qx 'walk segments: ttr_top $(walk_count), testbench $(walk_count)' $(WALK_SEGMENT_DIR)/$*/run.log \
-	  || { echo "FAIL $@: the design or the testbench did not take WALK_SEGMENTS $(walk_count), log $(WALK_SEGMENT_DIR)/$*/run.log"; exit 1; }
+	@grep -qx '$(call walk_segment_line,$(walk_count))' $(WALK_SEGMENT_DIR)/$*/run.log \
+	  || { grep '^walk segments:' $(WALK_SEGMENT_DIR)/$*/run.log; \
+	       echo "FAIL $@: the design or the testbench did not take WALK_SEGMENTS $(walk_count), log $(WALK_SEGMENT_DIR)/$*/run.log"; exit 1; }
 	@test "$$(tail -n 1 $(WALK_SEGMENT_DIR)/$*/run.log)" = "BENCH PASS" \
 	  || { echo "FAIL $@: no BENCH PASS at the end of $(WALK_SEGMENT_DIR)/$*/run.log"; exit 1; }
 	@echo "PASS $@"
 
-# Stand-ins for the tile's sign-off items that take its parameter from the top
-# Sign-off takes a hardened block only when the top instantiates it with no
-# parameter override, and it builds the tile's netlist forms, which have no
-# parameter, into the top's testbench. ttr_top passes WALK_SEGMENTS to the
-# tiles, so the tile's design, mutants, gatesim, power and ir items, and the
-# top's levels item that reads the tile's run, cannot pass (signoff/pending,
-# rows keyed with 'tool:'). Two own checks stand in:
-# - tile-segments: the tile was hardened at the top's WALK_SEGMENTS, its
-#   abstract has that many breakpoint pins, and the top's netlist takes the
-#   eight tiles by their cell name without parameters;
-# - carried-check: the tile's netlists, layout and views, and the top's
-#   netlist and layout, are bit for bit those of release 1.6's build
-#   (tests/carried/release_1_6.sha256), on which every tile item above passed
-#   sign-off. It holds only while the layout is release 1.6's.
+# Comparison with release 1.6's build
+# carried-check: the tile's netlists, layout and views, and the top's netlist
+# and layout, are bit for bit those of release 1.6's build
+# (tests/carried/release_1_6.sha256). It is not one of make signoff's checks:
+# it holds only while a build gives release 1.6's layout.
 CARRIED_TABLE = tests/carried/release_1_6.sha256
 CARRIED_FILES = $(addprefix ttr_tile/,1_synth.v 10_final.v 10_final.def 10_final.gds 10_final.spef) \
   $(patsubst $(BUILD)/%,%,$(TILE_VIEWS)) ttr_tile/views/ttr_tile_spares.csv \
   $(addprefix ttr_top/,1_synth.v 10_final.v 10_final.def 10_final.gds)
-
-tile-segments:
-	$(call require,$(TILE_DIR)/reports/synth_summary.txt $(TOP_DIR)/reports/synth_summary.txt $(TILE_LEF) $(TOP_DIR)/1_synth.v)
-	python3 scripts/tile_segments.py $(TILE_DIR)/reports/synth_summary.txt $(TOP_DIR)/reports/synth_summary.txt \
-	  $(TILE_LEF) $(TOP_DIR)/1_synth.v
 
 # make carried-table BUILD=FOLDER COMMIT=HASH RUN=NAME writes the table from a
 # build folder of the release's commit.

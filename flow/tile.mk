@@ -19,7 +19,8 @@ tile-image: $(TILE_DIR)/ttr_tile.png
 # Synthesis
 $(TILE_DIR)/1_synth.v: export SYNTH_TOP = ttr_tile
 $(TILE_DIR)/1_synth.v: export SYNTH_RTL = $(TILE_RTL)
-$(TILE_DIR)/1_synth.v: export SYNTH_PARAMETERS = WALK_SEGMENTS=$(WALK_SEGMENTS)
+$(TILE_DIR)/1_synth.v: export SYNTH_INCLUDE = $(RTL_INCLUDE)
+$(TILE_DIR)/1_synth.v: export SYNTH_DEFINES = $(RTL_DEFINES)
 $(TILE_DIR)/1_synth.v: export SYNTH_SDC = constraints/ttr_tile_func.sdc
 $(TILE_DIR)/1_synth.v: export SYNTH_NETLIST = $(TILE_DIR)/1_synth.v
 $(TILE_DIR)/1_synth.v: export SYNTH_STAGES = $(TILE_DIR)/synth_stages
@@ -30,8 +31,8 @@ $(TILE_DIR)/1_synth.v: $(TILE_DIR)/stamps/1_synth
 	$(call synthesize,$(TILE_DIR)/logs/1_synth.log)
 	cat $(TILE_DIR)/reports/synth_summary.txt
 
-$(TILE_DIR)/stamps/1_synth: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS) FORCE
-	$(call content_stamp,WALK_SEGMENTS=$(WALK_SEGMENTS) $(TILE_STAMP))
+$(TILE_DIR)/stamps/1_synth: $(TILE_RTL) $(RTL_HEADERS) tools/synth.tcl $(TILE_CONSTRAINTS) FORCE
+	$(call content_stamp,defines=$(RTL_DEFINES) $(TILE_STAMP))
 
 # Layout steps
 # Each step starts from the checkpoint of the one before and writes its own
@@ -118,11 +119,11 @@ $(TILE_DIR)/ttr_tile.png: $(TILE_DIR)/10_final.def flow/tile_image.tcl
 
 # Equivalence of the stitched netlist with the RTL, scan_en held at 0
 $(TILE_DIR)/equiv.pass: $(TILE_DIR)/stamps/equiv
-	$(call prove_equivalent,ttr_tile,$(TILE_RTL),WALK_SEGMENTS=$(WALK_SEGMENTS),$(TILE_DIR)/6_scan_stitch_equiv.v,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv)
+	$(call prove_equivalent,ttr_tile,$(TILE_RTL),$(RTL_DEFINES),$(TILE_DIR)/6_scan_stitch_equiv.v,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv,$(RTL_INCLUDE))
 	touch $@
 
-$(TILE_DIR)/stamps/equiv: $(TILE_DIR)/6_scan_stitch_equiv.v $(TILE_RTL) tools/tools.mk FORCE
-	$(call content_stamp,WALK_SEGMENTS=$(WALK_SEGMENTS) $(TILE_STAMP))
+$(TILE_DIR)/stamps/equiv: $(TILE_DIR)/6_scan_stitch_equiv.v $(TILE_RTL) $(RTL_HEADERS) tools/tools.mk FORCE
+	$(call content_stamp,defines=$(RTL_DEFINES) $(TILE_STAMP))
 
 # Floorplan and scan targets
 # $(call check_tile_layout,DATABASE)

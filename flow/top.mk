@@ -40,7 +40,8 @@ top: $(TOP_DIR)/7_placed.odb
 $(TOP_DIR)/1_synth.v: export SYNTH_TOP = ttr_top
 $(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES = ttr_tile
 $(TOP_DIR)/1_synth.v: export SYNTH_RTL = $(TOP_RTL)
-$(TOP_DIR)/1_synth.v: export SYNTH_PARAMETERS = WALK_SEGMENTS=$(WALK_SEGMENTS)
+$(TOP_DIR)/1_synth.v: export SYNTH_INCLUDE = $(RTL_INCLUDE)
+$(TOP_DIR)/1_synth.v: export SYNTH_DEFINES = $(RTL_DEFINES)
 $(TOP_DIR)/1_synth.v: export SYNTH_SDC = constraints/ttr_top_func.sdc
 $(TOP_DIR)/1_synth.v: export SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
 $(TOP_DIR)/1_synth.v: export SYNTH_STAGES = $(TOP_DIR)/synth_stages
@@ -51,8 +52,8 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth
 	LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS) $(SRAM_LIB)" $(call synthesize,$(TOP_DIR)/logs/1_synth.log)
 	cat $(TOP_DIR)/reports/synth_summary.txt
 
-$(TOP_DIR)/stamps/1_synth: $(TOP_RTL) $(TILE_LIB_SS) tools/synth.tcl $(TOP_CONSTRAINTS) FORCE
-	$(call content_stamp,WALK_SEGMENTS=$(WALK_SEGMENTS) $(TOP_STAMP))
+$(TOP_DIR)/stamps/1_synth: $(TOP_RTL) $(RTL_HEADERS) $(TILE_LIB_SS) tools/synth.tcl $(TOP_CONSTRAINTS) FORCE
+	$(call content_stamp,defines=$(RTL_DEFINES) $(TOP_STAMP))
 
 # Layout steps
 # Each step starts from the checkpoint of the one before and writes its own

@@ -1,35 +1,38 @@
+`include "ttr_segments.vh"
+
 // Table addressing, breakpoint banks and the copies of table data for the tile rows.
 // The drawer counter and the bank bit form the SRAM address at stage 1, and a gap word addresses its
 // own drawer in the shadow bank instead. The bank bit of each read follows it to stage 2 and picks the
 // breakpoint bank that stage 3 copies with that drawer's rows. Row k feeds tiles k and k+4 with its
 // gains and offsets at stage 3, its walk row at stage 4 and its drawer word at stage 7, each one stage
 // before the tile stage that uses it.
-module ttr_table_store #(
-  parameter WALK_SEGMENTS = 16
-) (
-  input                                clk,
-  input                                scan_en,
-  input                                reset,
-  input                                link_enable,
-  input                                link_gap,
-  input  [4:0]                         link_drawer,
-  input                                enable,
-  input  [3:0]                         row_enable,
-  input                                active_bank,
-  input                                flip,
-  input  [1:0]                         break_write,
-  input  [12*(WALK_SEGMENTS-1)-1:0]    break_payload,
-  output reg [5:0]                     table_address,
-  input  [239:0]                       gain_a_data,
-  input  [239:0]                       gain_b_data,
-  input  [231:0]                       cal_data,
-  input  [16*WALK_SEGMENTS-1:0]        walk_data,
-  output [479:0]                       tile_gain,
-  output [191:0]                       tile_offset,
-  output [4*12*(WALK_SEGMENTS-1)-1:0]  row_break,
-  output [4*16*WALK_SEGMENTS-1:0]      row_walk,
-  output [159:0]                       row_drawer
+module ttr_table_store (
+  input                                         clk,
+  input                                         scan_en,
+  input                                         reset,
+  input                                         link_enable,
+  input                                         link_gap,
+  input      [4:0]                              link_drawer,
+  input                                         enable,
+  input      [3:0]                              row_enable,
+  input                                         active_bank,
+  input                                         flip,
+  input      [1:0]                              break_write,
+  input      [12*(`TTR_WALK_SEGMENTS-1)-1:0]    break_payload,
+  output reg [5:0]                              table_address,
+  input      [239:0]                            gain_a_data,
+  input      [239:0]                            gain_b_data,
+  input      [231:0]                            cal_data,
+  input      [16*`TTR_WALK_SEGMENTS-1:0]        walk_data,
+  output     [479:0]                            tile_gain,
+  output     [191:0]                            tile_offset,
+  output     [4*12*(`TTR_WALK_SEGMENTS-1)-1:0]  row_break,
+  output     [4*16*`TTR_WALK_SEGMENTS-1:0]      row_walk,
+  output     [159:0]                            row_drawer
 );
+
+  // S, which every module of both levels takes from the same define
+  localparam WALK_SEGMENTS = `TTR_WALK_SEGMENTS;
 
   localparam BREAK_BITS = 12 * (WALK_SEGMENTS - 1);
   localparam WALK_BITS = 16 * WALK_SEGMENTS;

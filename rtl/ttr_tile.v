@@ -1,23 +1,26 @@
+`include "ttr_segments.vh"
+
 // One tower of the drawer, from its six readings to its 20-bit result (stages 2 to 11).
 // Every register advances when pipe_enable is high and holds otherwise, and none has a reset, because the
 // top tracks which results are valid. Table fields arrive one stage before the stage that uses them, so
 // the tile carries only the tower and its own cell offsets. Cell c combines readings 2c and 2c+1.
-module ttr_tile #(
-  parameter WALK_SEGMENTS = 16
-) (
-  input                              clk,
-  input                              pipe_enable,
-  input  [119:0]                     tower_data,
-  input  [59:0]                      gain_data,
-  input  [23:0]                      offset_data,
-  input  [63:0]                      drawer_data,
-  input  [255:0]                     walk_data,
-  input  [12*(WALK_SEGMENTS-1)-1:0]  walk_break,
-  output [19:0]                      result_data,
-  input                              scan_en,
-  input  [3:0]                       scan_in,
-  output [3:0]                       scan_out
+module ttr_tile (
+  input                                   clk,
+  input                                   pipe_enable,
+  input  [119:0]                          tower_data,
+  input  [59:0]                           gain_data,
+  input  [23:0]                           offset_data,
+  input  [63:0]                           drawer_data,
+  input  [255:0]                          walk_data,
+  input  [12*(`TTR_WALK_SEGMENTS-1)-1:0]  walk_break,
+  output [19:0]                           result_data,
+  input                                   scan_en,
+  input  [3:0]                            scan_in,
+  output [3:0]                            scan_out
 );
+
+  // S, which every module of both levels takes from the same define
+  localparam WALK_SEGMENTS = `TTR_WALK_SEGMENTS;
 
   localparam BREAK_BITS = 12 * (WALK_SEGMENTS - 1);
   localparam WALK_BITS = 16 * WALK_SEGMENTS;
@@ -156,9 +159,7 @@ module ttr_tile #(
         .energy      (reading_energy[16*reading +: 16])
       );
 
-      ttr_walk_select #(
-        .WALK_SEGMENTS (WALK_SEGMENTS)
-      ) u_select (
+      ttr_walk_select u_select (
         .clk            (clk),
         .enable         (pipe_enable),
         .test_enable    (scan_en),

@@ -1,11 +1,11 @@
+`include "ttr_segments.vh"
+
 // Olivine-TTR top with the link feeder, table store, packet decoder, eight tiles and the output merge.
 // A word taken at stage 1 is read against the tables at stage 2, and the tiles carry it from stage 2 to
 // stage 11. Every stage after the first advances on the registered enable, one cycle after an enabled
 // port cycle. Tile k processes tower k, tiles 0 to 3 form the west column and 4 to 7 the east, and
 // row k (tiles k and k+4) shares one copy of the broadcast table fields.
-module ttr_top #(
-  parameter WALK_SEGMENTS = 16
-) (
+module ttr_top (
   input          clk,
   input          rst_n,
   input          link_enable,
@@ -16,6 +16,9 @@ module ttr_top #(
   input  [39:0]  scan_in,
   output [39:0]  scan_out
 );
+
+  // S, which every module of both levels takes from the same define
+  localparam WALK_SEGMENTS = `TTR_WALK_SEGMENTS;
 
   localparam BREAK_BITS = 12 * (WALK_SEGMENTS - 1);
   localparam WALK_BITS = 16 * WALK_SEGMENTS;
@@ -126,9 +129,7 @@ module ttr_top #(
   wire [4*WALK_BITS-1:0]  row_walk;
   wire [159:0]          row_drawer;
 
-  ttr_table_store #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_table_store (
+  ttr_table_store u_table_store (
     .clk           (clk),
     .scan_en       (scan_en),
     .reset         (table_reset),
@@ -170,12 +171,10 @@ module ttr_top #(
   endgenerate
 
   // tiles
-  // The tiles take the top's WALK_SEGMENTS, which sets their breakpoint port's width and their segment count.
+  // The tiles read S from the same define as the top, which sets their breakpoint port's width.
   wire [159:0] tile_result;
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile0 (
+  ttr_tile u_tile0 (
     .clk         (clk),
     .pipe_enable (row_enable[0]),
     .tower_data  (link_word[119:0]),
@@ -190,9 +189,7 @@ module ttr_top #(
     .scan_out    (scan_out[3:0])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile1 (
+  ttr_tile u_tile1 (
     .clk         (clk),
     .pipe_enable (row_enable[1]),
     .tower_data  (link_word[239:120]),
@@ -207,9 +204,7 @@ module ttr_top #(
     .scan_out    (scan_out[7:4])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile2 (
+  ttr_tile u_tile2 (
     .clk         (clk),
     .pipe_enable (row_enable[2]),
     .tower_data  (link_word[359:240]),
@@ -224,9 +219,7 @@ module ttr_top #(
     .scan_out    (scan_out[11:8])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile3 (
+  ttr_tile u_tile3 (
     .clk         (clk),
     .pipe_enable (row_enable[3]),
     .tower_data  (link_word[479:360]),
@@ -241,9 +234,7 @@ module ttr_top #(
     .scan_out    (scan_out[15:12])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile4 (
+  ttr_tile u_tile4 (
     .clk         (clk),
     .pipe_enable (row_enable[0]),
     .tower_data  (link_word[599:480]),
@@ -258,9 +249,7 @@ module ttr_top #(
     .scan_out    (scan_out[19:16])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile5 (
+  ttr_tile u_tile5 (
     .clk         (clk),
     .pipe_enable (row_enable[1]),
     .tower_data  (link_word[719:600]),
@@ -275,9 +264,7 @@ module ttr_top #(
     .scan_out    (scan_out[23:20])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile6 (
+  ttr_tile u_tile6 (
     .clk         (clk),
     .pipe_enable (row_enable[2]),
     .tower_data  (link_word[839:720]),
@@ -292,9 +279,7 @@ module ttr_top #(
     .scan_out    (scan_out[27:24])
   );
 
-  ttr_tile #(
-    .WALK_SEGMENTS (WALK_SEGMENTS)
-  ) u_tile7 (
+  ttr_tile u_tile7 (
     .clk         (clk),
     .pipe_enable (row_enable[3]),
     .tower_data  (link_word[959:840]),

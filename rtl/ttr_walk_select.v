@@ -1,22 +1,25 @@
+`include "ttr_segments.vh"
+
 // Walk segment select of one reading, over stages 5 and 6.
 // Stage 5 compares the amplitude with every breakpoint. Stage 6 takes the highest segment whose
 // breakpoint the amplitude reaches (segment 0 always qualifies), muxes out its slope, intercept and
 // breakpoint, and forms the amplitude offset from that breakpoint. Breakpoints that do not ascend
 // still give the highest qualifying segment, so the offset never goes negative.
-module ttr_walk_select #(
-  parameter WALK_SEGMENTS = 16
-) (
-  input                              clk,
-  input                              enable,
-  input                              test_enable,
-  input  [11:0]                      amplitude,
-  input  [12*(WALK_SEGMENTS-1)-1:0]  breakpoints,
-  input  [12*(WALK_SEGMENTS-1)-1:0]  breakpoints_s5,
-  input  [16*WALK_SEGMENTS-1:0]      walk_row_s5,
-  output [7:0]                       slope,
-  output [7:0]                       intercept,
-  output [11:0]                      distance
+module ttr_walk_select (
+  input                                   clk,
+  input                                   enable,
+  input                                   test_enable,
+  input  [11:0]                           amplitude,
+  input  [12*(`TTR_WALK_SEGMENTS-1)-1:0]  breakpoints,
+  input  [12*(`TTR_WALK_SEGMENTS-1)-1:0]  breakpoints_s5,
+  input  [16*`TTR_WALK_SEGMENTS-1:0]      walk_row_s5,
+  output [7:0]                            slope,
+  output [7:0]                            intercept,
+  output [11:0]                           distance
 );
+
+  // S, which every module of both levels takes from the same define
+  localparam WALK_SEGMENTS = `TTR_WALK_SEGMENTS;
 
   wire gated_clk;
 

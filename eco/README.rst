@@ -128,3 +128,7 @@ its route. These runs, with the top on the tile ECO's views, flat timing and
 the chip netlist run on them, and the crosstalk and rule spacing checks
 judged on the base, are in the run record "Rehearsal ECOs on release 1.6's
 base".
+
+Release 1.7 keeps release 1.6's layouts bit for bit. Both patches were built
+again on its RTL and pass their own sign-off configurations (the top on the
+tile ECO's views included); the run record "Release 1.7" has them.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-The RTL was frozen at commit a9dd43a (`rtl-freeze`_); since commit ce7ef54
-the top passes ``WALK_SEGMENTS`` to the tiles (`walk-segments-1`_). One row for each run
+The RTL was frozen at commit a9dd43a (`rtl-freeze`_); since commit e56c9a5
+the walk segment count is one define that both levels read (`release-1.7`_),
+after the runs of `walk-segments-1`_. One row for each run
 that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the ``func`` mode unless the row says otherwise, with
 ideal clocks before the clock tree. Hold is the worst at either corner.
@@ -1115,6 +1116,51 @@ Commits are those of the flow and RTL that the run used.
      - \-
      - `walk-segments-1`_
 
+   * - segments-define-1
+     - both
+     - e56c9a5
+     - the working tree of e56c9a5 in a copy of walk-mend-1's build: both levels synthesize to release 1.6's netlists byte for byte and no layout stage is redone; tile equivalence proved; ``make walk-segments`` 14 of 14 (all 14 fail on release 1.6's RTL, and on it with the count on ``ttr_top`` alone); sign-off of the tile's design and bench items passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release-1.7`_
+   * - release-1.7
+     - both
+     - e56c9a5
+     - release 1.7: ``make signoff`` in a clean checkout, 119 min, exit 0, SIGNOFF PASS at both levels at the release bars (tile 29, top 31, record included), every own check and the views pass, the crosstalk check OPEN on five pending items and the rule spacing check on four; ``make carried-check`` 20 of 20 files as in release 1.6's build
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.7`_
+   * - eco-tile-hold-7
+     - ttr_tile
+     - e56c9a5
+     - metal-only ECO on release 1.7's base (release 1.6's layouts): the spare delay cell at ``g_reading[0].u_correct.time_s6[1]/SI``, +11.5 to +68.3 ps (stage); SIGNOFF PASS 29, frozen base layers, 3 nets rerouted; the top on its views SIGNOFF PASS 30
+     - +49.1
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 3280 die
+     - `release-1.7`_
+   * - eco-top-hold-7
+     - ttr_top
+     - e56c9a5
+     - metal-only ECO on release 1.7's base: the spare delay cell at ``u_enable_reset.row_enable[2]/SI``, +15.0 to +77.4 ps (stage); SIGNOFF PASS 31, frozen base layers, 3 nets rerouted
+     - +62.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,113 die
+     - `release-1.7`_
+
 .. _first-synthesis: first_synthesis.rst
 .. _tile-placed-1: tile_placed_1.rst
 .. _top-placed-1: top_placed_1.rst
@@ -1157,3 +1203,4 @@ Commits are those of the flow and RTL that the run used.
 .. _eco-rehearsal-6: eco_rehearsal_6.rst
 .. _release-1.6: release_1_6.rst
 .. _walk-segments-1: walk_segments_1.rst
+.. _release-1.7: release_1_7.rst
